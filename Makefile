@@ -36,7 +36,7 @@ endif
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
                2>/dev/null || ls rtl/*.sv)
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
-COMMON := flow/common.tcl $(SDC_FILES) $(wildcard flow/scan_chains.tcl flow/ties.tcl) $(STAMPS)/platform.sha256
+COMMON := flow/common.tcl flow/parasitics.tcl $(SDC_FILES) $(wildcard flow/scan_chains.tcl flow/ties.tcl) $(STAMPS)/platform.sha256
 
 # Kit files for the run-time platform
 PDK_ROOT ?= /opt/pdk
@@ -207,7 +207,8 @@ check-targets: $(BUILD_DIR)/4_place.odb
 check: check-placed check-targets
 
 # The checks must fail on bad inputs: the placed-design check on a broken supply and overlapping
-# banks, the target check on a wrong outline and on a report with a section missing.
+# banks, the target check on a wrong outline and on a report with a section missing, and the corner
+# SPEF copy on a SPEF in another capacitance unit.
 check-fails: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(BUILD_DIR)/cases
 	! STAGE_IN=$< HOOK=tests/cases/broken_placement.tcl openroad -exit -no_splash -threads $(THREADS) \
@@ -220,7 +221,9 @@ check-fails: $(BUILD_DIR)/4_place.odb
 	! JUDGE=tests/cases/targets_missing_section.rpt tclsh flow/checks/targets.tcl \
 	  > $(BUILD_DIR)/cases/missing.log 2>&1
 	grep -q 'section missing: scan' $(BUILD_DIR)/cases/missing.log
-	@echo "check-fails: both checks failed on their bad inputs, as they must"
+	! CASE_DIR=$(BUILD_DIR)/cases openroad -exit -no_splash tests/cases/corner_spef.tcl > $(BUILD_DIR)/cases/corner_spef.log 2>&1
+	grep -q 'FLW-0901' $(BUILD_DIR)/cases/corner_spef.log
+	@echo "check-fails: the checks failed on their bad inputs, as they must"
 
 # Sign-off
 # The sign-off command and the project's own checks and reports all run, and any failure fails the target.

@@ -1,12 +1,14 @@
 # Clock tree and Gray bus reports, included by the Makefile after its stage rules
 #
 # The stages cts, route and final use the Makefile's own rules. final.tcl also writes the hand-off
-# views next to final.odb: final.v, final.lef, final_slow.lib, final_fast.lib, final.spef,
+# views next to final.odb: final.v, final.lef, final_slow.lib, final_fast.lib, final.spef (nominal)
+# with final_slow.spef and final_fast.spef,
 # final_func.sdc and final_shift.sdc. The reports read final.odb and its SPEF unless REPORT_DB names
 # another database, which is then read with parasitics extracted (routed) or estimated (placed).
 
 REPORT_DB ?= $(BUILD_DIR)/final.odb
-REPORT_SPEF ?= $(if $(filter %/final.odb,$(REPORT_DB)),$(BUILD_DIR)/final.spef)
+# The SPEF named for each corner is that corner's copy (CORNER is replaced by slow or fast).
+REPORT_SPEF ?= $(if $(filter %/final.odb,$(REPORT_DB)),$(BUILD_DIR)/final_CORNER.spef)
 REPORT_DIR := $(BUILD_DIR)/reports
 
 .PHONY: reports report-clock-tree report-gray-bus report-selftest handoff
@@ -14,7 +16,7 @@ REPORT_DIR := $(BUILD_DIR)/reports
 # $(call corner_report,SCRIPT,CORNER,NAME[,VARIABLES]) runs flow/reports/SCRIPT.tcl in a session of
 # its own and leaves REPORT_DIR/NAME.rpt and NAME.log.
 define corner_report
-CORNER=$(2) STAGE_IN=$(REPORT_DB) SPEF=$(REPORT_SPEF) REPORT=$(REPORT_DIR)/$(3).rpt $(4) \
+CORNER=$(2) STAGE_IN=$(REPORT_DB) SPEF=$(subst CORNER,$(2),$(REPORT_SPEF)) REPORT=$(REPORT_DIR)/$(3).rpt $(4) \
   openroad -exit -no_splash -threads $(THREADS) flow/reports/$(1).tcl > $(REPORT_DIR)/$(3).log 2>&1
 endef
 

@@ -37,6 +37,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Recovery and removal
+# Sign-off times the asynchronous resets' recovery and removal, so the flow's repairs and its hold ECO
+# see them too (run signoff-h: lane_rst_n2's removal in shift -0.19 ns, never timed in the flow).
+sta::set_recovery_removal_checks_enabled 1
+
 # Scan enable in the flow
 # Both modes hold scan_en by case analysis, and the resizer leaves a constant net unbuffered, so its
 # thousands of SCE pins would keep their slew violations. The flow frees it, cut from timing because it
@@ -57,17 +62,6 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 }
 
 # Parasitics estimates
-# Layer values from the platform's correlation, with Metal1's negative capacitance fixed to a tiny one
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
-set_layer_rc -via Via1 -resistance 2.0E-3
-set_layer_rc -via Via2 -resistance 2.0E-3
-set_layer_rc -via Via3 -resistance 2.0E-3
-set_layer_rc -via Via4 -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
+# The slow corner with maximum RC and the fast one with minimum RC, as sign-off times them
+source [file join [file dirname [info script]] parasitics.tcl]
+set_rc_corners {slow fast}

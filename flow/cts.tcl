@@ -218,6 +218,13 @@ dict for {clock name} $roots {
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$port getNet] getName]] \
     -location [list [microns $x] [microns $y]] -buffer_name clkbuf_port_$clock
 }
+# scan_clk drives the six muxes and the scan clock's delay chains (44 pins, 0.76 pF). Left to the
+# port, its slew at sign-off was 1.19 ns, and the core mux, which takes it straight, came out 0.5 ns
+# later than the flow's balancing had it (run signoff-h, shift hold on lane 2's inputs).
+set port [$block findBTerm scan_clk]
+lassign [$port getFirstPinLocation] found x y
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$port getNet] getName]] \
+  -location [list [microns $x] [microns $y]] -buffer_name clkbuf_port_scan_clk
 global_connect
 detailed_placement
 

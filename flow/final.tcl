@@ -20,7 +20,7 @@ if {[info exists ::env(VIEW)]} {
   }
   read_db $::env(STAGE_IN)
   foreach corner $corners {
-    read_spef -corner $corner $out/final.spef
+    read_spef -corner $corner $out/final_$corner.spef
   }
 
   # A Liberty view is written without the SDC's driving cells, which write_timing_model would count
@@ -61,12 +61,12 @@ write_verilog -remove_cells $fill_cells $out/final.v
 write_abstract_lef -bloat_occupied_layers $out/final.lef
 
 # Parasitics
-# One extraction with the kit's rules serves both corners.
+# One extraction with the kit's rules, nominal, and a copy for each corner with its capacitance scaled
+# (flow/parasitics.tcl): final_slow.spef and final_fast.spef
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+read_corner_spefs $out/final.spef {slow fast}
 
 # Reports
 set channel [open $out/final_timing.rpt w]

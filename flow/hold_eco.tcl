@@ -13,6 +13,9 @@
 set ::hold_cells {sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
 # A delay cell adds about this fraction of its slow delay at the fast corner, where hold misses most
 set ::hold_fast_fraction 0.35
+# The buffer between a delay cell and a macro pin, and its delay at the slow corner (ns)
+set ::hold_driver sg13g2_buf_4
+set ::hold_driver_delay 0.15
 
 proc hold_eco {checkpoint margin} {
   set list $::report_dir/hold_endpoints.txt
@@ -60,17 +63,27 @@ proc hold_eco {checkpoint margin} {
     if {$chosen eq {}} {
       lassign [lrange $::hold_cells end-1 end] chosen slow
     }
-    if {![string is double -strict $setup] || $setup - $slow < 0.1} {
+    set sta_pin [get_pins $pin]
+    set inst [sta::sta_to_db_inst [$sta_pin instance]]
+    set iterm [$inst findITerm [get_property $sta_pin lib_pin_name]]
+    set macro [[$inst getMaster] isBlock]
+    set cost [expr {$slow + ($macro ? $::hold_driver_delay : 0)}]
+    if {![string is double -strict $setup] || $setup - $cost < 0.1} {
       utl::warn FLW 802 "Hold ECO: no room for a delay cell at $pin (hold $hold ns, setup $setup ns)."
       incr skipped
       continue
     }
-    set sta_pin [get_pins $pin]
-    set inst [sta::sta_to_db_inst [$sta_pin instance]]
-    lassign [$inst getLocation] x y
+    # The cells go at the pin, not at the instance's origin, which for a macro can be far from it.
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr added
-    insert_buffer -buffer_cell $chosen -load_pins $sta_pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_eco_$added
+    insert_buffer -buffer_cell $chosen -load_pins $sta_pin -location $location -buffer_name hold_eco_$added
+    # A delay cell's weak output would drive a macro pin's wire over the pin's slew limit (run
+    # signoff-h: an SRAM's A_DIN at 1.43 ns against 0.595), so a buffer drives the macro pin.
+    if {$macro} {
+      insert_buffer -buffer_cell $::hold_driver -load_pins $sta_pin -location $location \
+        -buffer_name hold_eco_driver_$added
+    }
   }
   utl::report "Hold ECO: $added delay cells added, $skipped endpoints left without one."
   return $added

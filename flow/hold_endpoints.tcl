@@ -11,8 +11,7 @@ time_scan_clock
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_0_droute.spef
-read_spef -corner slow $::env(BUILD_DIR)/6_0_droute.spef
-read_spef -corner fast $::env(BUILD_DIR)/6_0_droute.spef
+read_corner_spefs $::env(BUILD_DIR)/6_0_droute.spef {slow fast}
 
 # The shift mode's tester budgets on scan_clk, as constraints/shift.sdc gives them, so that input hold
 # and reset removal in shift are listed too (run route-d41-g: lane2_data[0] -0.25 ns, lane_rst_n2

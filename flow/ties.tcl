@@ -7,6 +7,7 @@ proc share_ties {master_name pin_name} {
   set block [ord::get_db_block]
   set band [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set loads {}
+  set macro_loads {}
   set ties {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {
@@ -19,6 +20,14 @@ proc share_ties {master_name pin_name} {
     lappend ties $inst
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
+        continue
+      }
+      # Macro pins share ties only with neighbouring pins of the same macro, in the order of their
+      # position along its edge (run signoff-h: SRAM BIST inputs on ties shared with cells 0.5 ns at
+      # the fast corner against the pins' 0.38 ns slew limit).
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend macro_loads [list [[$iterm getInst] getName] $x $iterm $inst]
         continue
       }
       set box [[$iterm getInst] getBBox]
@@ -34,9 +43,28 @@ proc share_ties {master_name pin_name} {
   set loads [lsort -integer -index 1 $loads]
   set loads [lsort -integer -index 0 $loads]
 
-  set kept {}
+  set macro_loads [lsort -integer -index 1 $macro_loads]
+  set macro_loads [lsort -index 0 $macro_loads]
+
+  # Runs of up to 8 neighbours; a macro's pins start a run of their own
+  set runs {}
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set run [lrange $loads $first [expr {$first + 7}]]
+    lappend runs [lrange $loads $first [expr {$first + 7}]]
+  }
+  set run {}
+  foreach load $macro_loads {
+    if {[llength $run] == 8 || ([llength $run] && [lindex $run 0 0] ne [lindex $load 0])} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $load
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+
+  set kept {}
+  foreach run $runs {
     set driver [lindex $run 0 3]
     set net [[$driver findITerm $pin_name] getNet]
     dict set kept $driver 1
@@ -61,5 +89,6 @@ proc share_ties {master_name pin_name} {
     }
     incr removed
   }
-  utl::report "Shared $master_name over [llength $loads] pins: [dict size $kept] kept, $removed removed."
+  utl::report "Shared $master_name over [llength $loads] cell pins and [llength $macro_loads] macro pins:\
+ [dict size $kept] kept, $removed removed."
 }

@@ -14,8 +14,9 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 read_db $::env(STAGE_IN)
 
 # Parasitics
-# A SPEF when one is named, else extraction of a routed database, else the flow's placement
-# estimate with the layer values of the flow's common settings.
+# A SPEF when one is named (the corner's own), else extraction of a routed database, else the flow's
+# placement estimate, both with the corner's parasitics of flow/parasitics.tcl.
+source [file join [file dirname [info script]] .. parasitics.tcl]
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -33,15 +34,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set parasitics "extracted from the routed database"
+  write_spef [file rootname $::env(REPORT)].spef
+  read_corner_spefs [file rootname $::env(REPORT)].spef $corner
+  set parasitics "extracted from the routed database, $corner corner's capacitance"
 } else {
-  set channel [open [file join [file dirname [info script]] .. common.tcl]]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^set_(layer|wire)_rc } $line]} {
-      eval $line
-    }
-  }
-  close $channel
+  set_rc_corners $corner
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
