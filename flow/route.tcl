@@ -121,14 +121,15 @@ while {[check_antennas -report_file $report_dir/antenna.rpt] && $round < 3} {
   incr round
 }
 
-# Hold ECO against the extracted routes
-# The fill comes out so that the delay cells find room; every other cell is locked while they are
-# legalized, and only the nets that they cut are routed again.
+# Timing ECO against the extracted routes
+# The fill comes out so that the new and resized cells find room; every other cell is locked while
+# they are legalized, and only the nets that they cut or whose pins moved are routed again.
 remove_fillers
 global_route -start_incremental
 if {[hold_eco $report_dir/6_0_droute.odb 0.05] > 0} {
   foreach inst [$block getInsts] {
-    if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![string match hold_eco_* [$inst getName]] && [$inst getName] ni $::eco_resized
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
