@@ -143,7 +143,9 @@ targets.
 Known weaknesses
 ================
 
-These were found by the protocol models, the mutation run and the placed timing, and have no fix yet.
+These were found by the protocol models, the mutation run, the placed timing and the sign-off runs. The last
+column says where each stands; the rows marked fixed keep the run that showed the fault and the run that
+showed the fix.
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +176,29 @@ These were found by the protocol models, the mutation run and the placed timing,
        tree and the head register are placed apart.
      - placed timing, run place-d41-e
      - met after the clock tree stage; the sign-off run signoff-e passes it
-   * - Timing is repaired after routing only for hold, and only by delay cells in front of the failing pins:
-       the resizer stops with EST-0104 when it is given extracted parasitics in the routing session, and the
-       detailed router stops with DRT-1010 on its own off-grid pin jogs when a routed database is read back
-       in a session of its own. Setup after routing therefore rests on the margins of the repair on global
-       routes.
-     - runs route-d41-f (EST-0104) and a trial ECO on route-d41-e's database (DRT-1010)
-     - open
-   * - The hold ECO puts a ``sg13g2_dlygate4sd*_1`` straight in front of SRAM data inputs; its output slew
-       (1.43 ns at the slow corner) breaks the macro pins' 0.595 ns limit. A delay cell there needs a buffer
-       behind it.
+   * - Timing is repaired after routing only by the routing stage's own ECO (delay cells for hold, a stronger
+       cell or a buffer at a weak driver for setup): the resizer stops with EST-0104 when it is given extracted
+       parasitics in the routing session, and the detailed router stops with DRT-1010 on its own off-grid pin
+       jogs when a routed database is read back in a session of its own. repair_timing's own moves are not
+       available after routing.
+     - runs route-d41-f (EST-0104) and a trial ECO on route-d41-e's database (DRT-1010); route-d41-j
+     - worked round: the ECO's setup fixes took setup at the slow corner from -0.115 to +0.299 ns at sign-off
+       (runs signoff-i and signoff-j-timing)
+   * - The flow timed both corners on the nominal extraction, while sign-off times the slow corner with 12% more
+       and the fast corner with 12% less capacitance; the flow read -0.06 ns where sign-off read -0.50 ns.
+     - sign-off runs signoff-h and clean-h (slack), and the SPEF headers of both
+     - fixed: ``flow/parasitics.tcl`` scales the flow's estimates and extractions per corner; setup at sign-off
+       went to -0.115 ns (run signoff-i)
+   * - The hold ECO put a ``sg13g2_dlygate4sd*_1`` straight in front of SRAM data inputs; its output slew
+       (1.43 ns at the slow corner) broke the macro pins' 0.595 ns limit, and SRAM BIST inputs shared ties with
+       far cells.
      - sign-off run signoff-h (electrical)
-     - open
-   * - Gray pointer synchronizers and the lane 2 reset and scan inputs still miss hold in shift by up to
-       0.19 ns: the scan clock's balancing was set on placement estimates, and the hold ECO leaves the
-       pointer bits alone to keep their spread.
-     - sign-off run signoff-h (slack)
-     - open
+     - fixed: a ``buf_4`` drives the macro pin behind the delay cell, and macro pins share ties only with
+       neighbouring pins of the same macro; electrical passes in runs signoff-i and signoff-j-timing
+   * - Hold in shift on the tester's ports and the Gray pointer synchronizers: the ECO's session loaded both
+       corners and read the functional SDC, whose hold exceptions on the scan and reset ports hid the tester's
+       budgets, and it left the pointer bits alone to keep their spread.
+     - sign-off runs signoff-h and signoff-i (slack)
+     - fixed in the ECO (a session per corner and mode; one delay cell kind on every bit of a pointer); one
+       endpoint is left in run signoff-j-timing, the scan input of a pointer synchronizer bit, which the ECO
+       took for the pointer's D input (-0.078 ns at the fast corner); open

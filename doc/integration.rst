@@ -117,8 +117,10 @@ Hand-off views
 The views below are built by ``make handoff`` (``make views`` and ``make reports``) from the block's own
 checkout and the installed tools, into ``build/merbabu_pcc/``. They have been built once, on a routed run at the
 outline before freeze, and have not yet been delivered from a signed-off run. The Liberty views are written
-one corner to a session (``final_slow.lib``, ``final_fast.lib``), and the SPEF comes from the kit's single
-nominal extraction rules.
+one corner to a session (``final_slow.lib``, ``final_fast.lib``). The SPEF comes from the kit's single
+nominal extraction rules (``final.spef``), with a copy for each corner whose capacitance unit is scaled as
+sign-off times it: by 1.12 at the slow corner (maximum RC) and 0.88 at the fast one (``final_slow.spef``,
+``final_fast.spef``).
 
 .. list-table::
    :header-rows: 1

@@ -153,3 +153,229 @@ Against signoff-e, functional hold now passes everywhere, output hold in shift p
 went from -0.218 to -0.496 ns (the sum_clear fanout, which the balancing's later leaves hurt), and the hold
 ECO's delay cells in front of SRAM data inputs broke their slew limit (A_DIN[26] 1.427 ns against 0.595).
 The record row was stale: the run itself wrote ``runs/signoff.csv``.
+
+Run clean-h: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+``git clone`` of commit 2a3ec70 into an empty folder, then ``make signoff SIGNOFF_FLAGS=--record THREADS=6``:
+synthesis, floorplan, scan, power grid, placement, clock trees, routing with the hold ECO, fill, views and the
+GDS (04:07 to 05:55), then the sign-off command and the project's checks, reports and simulations (to 07:23).
+Every figure repeated run signoff-h's, which had run on 10 threads in the working checkout, to the last digit:
+
+.. code-block:: text
+
+   SIGNOFF OPEN merbabu_pcc (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 4842 s
+   figures: setup_slack_ns=-0.495801 hold_slack_ns=-0.187111 ir_drop_pct=0.147 power_mw=75.73 drc_violations=0
+
+``lock`` had nothing to compare in a folder outside the project's own, and ``record`` nothing to judge with
+``--record``. The project's half: ``check-placed`` and ``check-targets`` pass, the Gray-bus report passes at
+both corners, four-state passes (1,268 samples) and the scan shift passes on the final netlist (13 chains);
+the clock-tree report fails on the core's insertion delay, 2.844 ns at the slow corner against 2.7, so
+``make signoff`` ended with an error, as it must while an item is open.
+
+Parasitic corners: why the flow read -0.06 ns where sign-off read -0.50 ns
+-------------------------------------------------------------------------
+
+The worst setup path of signoff-h (sum_clear of bank 3 to ``result_word[15]``) read -0.06 ns in a session of
+the flow's own on the same database and -0.46 ns at sign-off. The two extractions are the same rules and give
+the same total capacitance for the path's nets; timing the flow's session with sign-off's SPEF gave -0.55 ns.
+The difference is one line of the SPEF header:
+
+.. code-block:: text
+
+   final.spef (flow)                     *C_UNIT 1 PF
+   parasitics/slow_1p08V_125C.spef       *C_UNIT 1.12 PF
+   parasitics/fast_1p32V_m40C.spef       *C_UNIT 0.88 PF
+
+Sign-off times the slow corner with maximum RC and the fast corner with minimum RC, capacitance 12% above and
+below the nominal extraction. On that path the weak drivers (a ``sdfrbpq_1`` driving 219 fF, ``buf_1`` fanout
+buffers driving 200 fF) lost 0.1 ns each under the extra load. The flow had repaired against nominal values at
+both corners, so every stage repaired too little at the slow corner.
+
+Fix (commit 816b165): ``flow/parasitics.tcl`` sets the estimates per corner with the capacitance scaled by 1.12
+and 0.88, and writes a scaled copy of every extracted SPEF for each corner (hold ECO, final report, views,
+clock-tree and Gray-bus reports); ``check-fails`` holds the copy to a SPEF in another unit. The same commit
+buffers the scan_clk port (1.19 ns of slew there at sign-off), times recovery and removal in the flow, puts a
+buffer between a hold-ECO delay cell and a macro pin, and shares ties on macro pins only among neighbouring
+pins of the same macro.
+
+Run route-d41-i
+---------------
+
+Commit 816b165 from synthesis (8 threads). The clock tree stage now read setup -1.10 ns before repair and
+-0.34 ns after it (-0.10 ns on nominal values in route-d41-h), on lane 0's read data crossing against its 5.0 ns
+bound; on global routes, after repair, -0.47 ns on the same crossing, and 0 overflow (Metal2 51.5%, Metal3
+47.2%). Detailed routing and antenna repair converged to no violations; the hold ECO put in 69 delay cells for
+99 endpoints and left 30 Gray pointer bits. The flow's own report, now at the slow corner's capacitance:
+
+.. code-block:: text
+
+   worst setup slack -0.153 ns     lane_unit[0].receive.buffer_entry[10].entry_word[11] to read.head_word[11]
+   worst hold slack  0.061 ns
+   setup TNS         -0.247 ns
+
+A sign-off run of the timing groups alone on it (``signoff run ... --only slack,electrical,clocks,crossings,
+antenna,routing,parasitics``, run signoff-i-timing):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 42 items passed
+     setup/func/slow     -0.115 ns  lane 0's read data crossing, 1 of 17,346 endpoints
+     removal/shift/slow  -0.057 ns  lane_rst_n2 into lane 2's reset synchronizer, 2 endpoints
+     hold/shift/slow     -0.066 ns  scan_in[10], 3 endpoints; typical -0.113 ns (9); fast -0.151 ns (21)
+   FAIL  electrical   19 of 20 items passed: every slew, capacitance and fanout item passes; the failing item
+                      is the pending row, under which nothing fails any more
+   PASS  clocks, crossings, antenna, routing, parasitics
+
+Setup went from -0.496 ns (37 endpoints) to -0.115 ns (1), and every electrical limit is met. The shift hold
+misses are the tester's ports: the flow's ECO session read the functional SDC, whose hold exceptions on the
+scan and reset ports hid the tester's budgets, and loaded both corners at once. The first path:
+
+.. code-block:: text
+
+   scan_in[1] -> bank_unit[4].accumulator.read_q[10]/SCD   shift, fast corner
+     input external delay at the reference register's clock   1.246 (readout.output_fifo ... word[24]/CLK)
+     data arrival                                              1.344
+     capture clock at read_q[10]/CLK                           1.552 (a late leaf of the core tree)
+     slack                                                    -0.151
+
+Sign-off run signoff-i
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on route-d41-i in the working checkout (commit 816b165, every
+stage up to date by content). The sign-off command's verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN merbabu_pcc (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc 3 of 3 (0 violations)   PASS  lvs 11 of 11   PASS  electrical   PASS  crossings   PASS  clocks
+   figures: ir_drop_pct=0.149 power_mw=75.78 utilisation_pct=50.86 cell_area_um2=912070 wire_length_um=3.173e6
+
+   mode   corner            setup     hold   output hold  removal
+   func   slow_1p08V_125C  -0.115    0.168    0.469        0.742
+   func   typ_1p20V_25C     2.067    0.160    0.283        0.443
+   func   fast_1p32V_m40C   3.045    0.084    0.158        0.279
+   shift  slow_1p08V_125C  30.92    -0.066    0.212       -0.057
+   shift  typ_1p20V_25C    34.28    -0.113    0.135       -0.043
+   shift  fast_1p32V_m40C  36.18    -0.151    0.089       -0.037
+
+The project's half of ``make signoff`` did not complete in that session: the flow's ECO scripts had been changed
+in the working tree while the sign-off command ran, so the make that followed it started to rebuild the routing
+stage, and it was stopped. The reports were run by their own commands on route-d41-i's database (the
+commands of ``flow/backend.mk``, now on the scaled SPEF copies):
+
+.. code-block:: text
+
+   clock      registers srams early_ns  late_ns srams_ns insertion_ns  limit  skew_ns  limit  result
+   core_clk        5142    17    2.038    2.768 2.45-2.75        2.768   2.70    0.447   0.60  FAIL insertion  (slow)
+   core_clk        5142    17    0.877    1.298 1.09-1.30        1.298   2.70    0.287   0.60  pass            (fast)
+   lane_clk2        714     0    1.341    1.645        -        1.645   2.70    0.107   0.50  pass            (slow)
+   ring_clk         328     0    0.905    1.316        -        1.316   2.70    0.271   0.50  pass            (slow)
+
+   bus                  launch     capture    bits  delay_ns  limit  spread_ns  limit  result
+   lane3 write pointer  lane_clk3  core_clk      7     0.833   5.00      0.433   1.00  pass  (slow, worst of eight)
+   lane3 write pointer  lane_clk3  core_clk      7     0.303   5.00      0.138   1.00  pass  (fast, worst of eight)
+
+The core tree's insertion delay came down from 2.844 to 2.768 ns at the slow corner (now read with maximum
+RC), and still misses 2.7. The four-state and scan shift simulations were not run on route-d41-i's final
+netlist; run clean-h passed both on the same RTL.
+
+Run route-d41-j: the routed ECO per corner and mode, with setup fixes
+---------------------------------------------------------------------
+
+Fixes (commit 6a88e57), all in the routing stage's ECO:
+
+- ``flow/hold_endpoints.tcl`` runs once to extract, then six sessions side by side, one for each corner and mode,
+  each with one corner's Liberty, the SPEF read before and after the mode's own SDC, and on-chip variation, as
+  sign-off times them. On route-d41-i's checkpoint the lists now held the scan input holds (7 SCD pins at the
+  fast corner) and lane_rst_n2's removal at every corner, which the earlier session had not seen.
+- Paths under 0.1 ns of setup at the slow corner get their stages with more than 0.4 ns of output slew fixed:
+  a stronger cell of the same kind where the kit has one, else a ``buf_4`` at the driver's output.
+- A Gray pointer whose synchronizer needs hold in shift gets one delay cell of the same kind in front of every
+  bit, so that its spread holds.
+
+Same placement and clock trees as route-d41-i, routing stage on 8 threads. The ECO's own lines:
+
+.. code-block:: text
+
+   Hold endpoints under 0.05 ns, func at slow: 0     typ: 0     fast: 1
+   Hold endpoints under 0.05 ns, shift at slow: 50   typ: 44    fast: 91
+   Setup ECO: 9 cells sized up, 3 buffers added.
+       size lane_unit[0].receive.buffer_entry[10].entry_word[11]$_DFF_P_ sg13g2_sdfrbpq_2
+       buffer _11427_, _11447_, _11468_ (nand3_1, nor4_2 and nand4_1 outputs on the same crossing)
+   Hold ECO: sg13g2_dlygate4sd3_1 in front of every bit of lane_unit[3].read.write_pointer_sync.sync_stage1 (worst need 0.184 ns).
+   Hold ECO: 114 delay cells added (35 on Gray pointer synchronizers), 0 endpoints left without one.
+
+The ECO's detailed route and three rounds of antenna repair converged; the flow's own report (slow corner's
+capacitance) went from route-d41-i's -0.153 ns to:
+
+.. code-block:: text
+
+   worst setup slack 0.158 ns
+   worst hold slack  0.061 ns
+   setup TNS         0.000 ns
+
+The timing groups at sign-off (``--only slack,electrical,antenna``, run signoff-j-timing):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        39 of 42 items passed
+     hold/shift/slow  -0.001 ns   scan_in[2] to lane_unit[2].read.write_pointer_sync.sync_stage1[5]/SCD, 1 endpoint
+     hold/shift/typ   -0.054 ns   the same endpoint
+     hold/shift/fast  -0.078 ns   the same endpoint
+   figures: setup_slack_ns=0.299 hold_slack_ns=-0.078
+
+Setup now passes at every corner (+0.299 ns at the slow corner), and of the shift misses one endpoint is left.
+It is the head of core chain 2, the scan input of a Gray pointer synchronizer bit: the ECO matched every pin of
+a ``pointer_sync.sync_stage1`` register as a pointer bit, so the delay cells went on the pointer's D inputs and
+this SCD pin got none.
+
+Sign-off run signoff-j
+----------------------
+
+``make signoff BUILD_DIR=build/merbabu_pcc_j SIGNOFF_FLAGS="--record -D build=build/merbabu_pcc_j" THREADS=12``
+on route-d41-j in the working checkout (commit 6a88e57; every stage up to date by content, the flow scripts
+unchanged during the run):
+
+.. code-block:: text
+
+   SIGNOFF OPEN merbabu_pcc (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc 3 of 3 (0 violations)   PASS  lvs 11 of 11   PASS  electrical 19 of 19   PASS  antenna   PASS  ir   PASS  power
+   figures: setup_slack_ns=0.29897 hold_slack_ns=-0.078366 power_mw=75.778 cell_area_um2=912837 wire_length_um=3.1733e6
+            ir_drop_pct=0.149 utilisation_pct=50.88
+
+   mode   corner            setup     hold   output hold  removal
+   func   slow_1p08V_125C   0.299    0.168    0.469        0.742
+   func   typ_1p20V_25C     2.310    0.162    0.284        0.443
+   func   fast_1p32V_m40C   3.046    0.084    0.158        0.279
+   shift  slow_1p08V_125C  30.93    -0.001    0.214        0.283
+   shift  typ_1p20V_25C    34.28    -0.054    0.136        0.228
+   shift  fast_1p32V_m40C  36.18    -0.078    0.090        0.129
+
+Setup TNS is 0 in every mode and corner; the hold misses are the one endpoint above (1 of 16,886). The
+project's half, in the same make:
+
+.. code-block:: text
+
+   PASS placed design: constraints cover every endpoint, 9 macros legal, supplies connected
+   targets: every floorplan and scan target is met
+   clock      registers srams early_ns  late_ns srams_ns insertion_ns  limit  skew_ns  limit  result
+   core_clk        5142    17    2.037    2.768 2.45-2.75        2.768   2.70    0.449   0.60  FAIL insertion  (slow)
+   lane_clk2        714     0    1.341    1.645        -        1.645   2.70    0.107   0.50  pass            (slow)
+   ring_clk         328     0    0.904    1.315        -        1.315   2.70    0.271   0.50  pass            (slow)
+   core_clk        5142    17    0.877    1.298 1.09-1.30        1.298   2.70    0.288   0.60  pass            (fast)
+   bus                  launch     capture    bits  delay_ns  limit  spread_ns  limit  result
+   lane3 write pointer  lane_clk3  core_clk      7     1.843   5.00      0.761   1.00  pass  (slow, worst of eight)
+   lane3 write pointer  lane_clk3  core_clk      7     0.688   5.00      0.242   1.00  pass  (fast, worst of eight)
+   FOUR-STATE PASS: 1268 samples from 400.0 ns to 4400.0 ns, control outputs known, nothing sent
+   SCAN-SHIFT PASS: 13 chains
+
+The delay cells on whole pointers raised lane 3's write pointer from 0.833 to 1.843 ns of delay and its spread
+from 0.433 to 0.761 ns at the slow corner: within both limits, with less room on the spread than before. The
+ECO now matches only a synchronizer bit's D input as a pointer bit (the last hold miss); that change has not
+been run yet. The core tree's insertion delay (2.768 ns against 2.7) is still open: the balancing that keeps
+its skew at 0.449 ns delays its early branches, and on signoff-h's latest path the sinks sat twelve buffers
+below the root mux.

@@ -13,3 +13,10 @@ route-d41-g,6998461 (before the EST-0104 fix),41,final (GDS) from the routed che
 signoff-g,6998461 (route-d41-g layout),41,signoff (stopped in DRC),-0.549 (func slow),-10.03,-0.057 (func slow); -0.252 (shift slow),0,not finished,,,,crossings and capacitance and port buffers pass; misses: setup on sum_clear fanout; SRAM A_DIN hold; shift input hold and reset removal; three BIST pins' slew
 route-d41-h,f286370,41,final (GDS),-0.059,-0.272,0.051,0,0 (router),,,,hold ECO: 104 delay cells (144 endpoints under 0.05 ns; 40 left: Gray synchronizer bits and pins without setup room); Gray pointers kept direct; core skew 0.501 ns and insertion 2.844 ns (slow); all Gray buses pass
 signoff-h,f286370 (route-d41-h layout),41,signoff (all groups; make signoff halves side by side),-0.496 (func slow),-9.63,0.071 func fast; -0.181 shift slow (removal -0.187),0,0 (KLayout deck),912705,51.7 (placement),50.9 (sign-off utilisation_pct),SIGNOFF FAIL: 27 pass; slack and electrical open; record failed on a stale pending row; IR 0.147%; LVS clean; power 75.7 mW
+clean-h,2a3ec70 (clean checkout; THREADS=6),41,signoff (make signoff from a clean checkout),-0.496 (func slow),-9.63,-0.187 (shift slow removal),0,0 (KLayout deck),912705,51.7 (placement),50.9 (sign-off utilisation_pct),SIGNOFF OPEN: 26 pass; slack and electrical open; every figure equal to signoff-h; clock-tree report fails on core insertion 2.844 ns; Gray buses; four-state and scan shift pass
+route-d41-i,816b165,41,final (GDS),-0.153 (slow RC),-0.247,0.061,0,0 (router),,,,RC corners in the flow (capacitance x1.12 slow; x0.88 fast); scan_clk port buffer; hold ECO 69 cells for 99 endpoints (30 Gray bits left); core insertion 2.768 ns and skew 0.447 ns (slow)
+signoff-i-timing,816b165 (route-d41-i layout),41,signoff (--only timing groups),-0.115 (func slow),-0.115,-0.151 (shift fast),0,,,,,setup 1 endpoint (lane 0 read crossing); shift hold on scan and reset ports and Gray synchronizers; electrical passes
+signoff-i,816b165 (route-d41-i layout),41,signoff (all groups; make signoff),-0.115 (func slow),-0.115,-0.151 (shift fast); func 0.084 fast,0,0 (KLayout deck),912070,,50.86 (sign-off utilisation_pct),SIGNOFF OPEN: 28 pass; slack open (setup 1 endpoint; shift hold and removal on tester ports); IR 0.149%; power 75.8 mW; reports run apart: core insertion 2.768 ns fails; Gray buses pass
+route-d41-j,6a88e57,41,final (GDS),0.158 (slow RC),0.000,0.061,0,0 (router),,,,ECO per corner and mode: 9 cells sized up and 3 buffers for setup; 114 delay cells (35 on whole Gray pointers); core insertion 2.768 ns and skew 0.449 ns (slow); Gray buses pass (worst 1.843 ns and 0.761 ns slow)
+signoff-j-timing,6a88e57 (route-d41-j layout),41,signoff (--only slack electrical antenna),0.299 (func slow),0.000,-0.078 (shift fast),0,,,,,1 endpoint misses hold in shift (scan_in[2] to a pointer synchronizer bit's SCD); electrical and antenna pass
+signoff-j,6a88e57 (route-d41-j layout),41,signoff (all groups; make signoff),0.299 (func slow),0.000,-0.078 (shift fast; 1 endpoint); func 0.084 fast,0,0 (KLayout deck),912837,51.7 (placement),50.88 (sign-off utilisation_pct),SIGNOFF OPEN: 28 pass; slack open on 1 endpoint; IR 0.149%; power 75.8 mW; LVS clean; project checks pass but the clock-tree report (core insertion 2.768 ns); four-state and scan shift pass

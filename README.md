@@ -9,12 +9,13 @@ register ring clock.
 
 ![Routed design: banks 0 to 3 north and 4 to 7 south, the PLL keep-out on the west edge, the code table in the spine](doc/images/routed.png)
 
-The picture is the routed block of run route-d41-h (`make gds`, then `make picture-routed`); the placed design
+The picture is the routed block of run route-d41-j (`make gds`, then `make picture-routed`); the placed design
 is in `doc/images/placement.png`.
 
-**The design is not signed off.** The RTL is frozen and routed to GDS at the frozen outline, and `make signoff`
-has run on it to a verdict (run signoff-h, see Status). Setup at the slow corner, the core clock tree's insertion
-delay and three SRAM BIST pins' slew still miss; `signoff/pending` lists them with their figures.
+**The design is not signed off.** The RTL is frozen and routed to GDS at the frozen outline. `make signoff` has
+run to a verdict from a clean checkout (run clean-h, commit 2a3ec70) and on the current flow (run signoff-j,
+commit 6a88e57). One endpoint misses hold in the scan shift mode, and the core clock tree's insertion delay
+misses its 2.7 ns limit; `signoff/pending` lists both with their figures.
 
 ## Targets
 
@@ -23,52 +24,51 @@ use placement parasitics and ideal clocks, so they are not sign-off figures.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core_clk 7.5 ns, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty, max RC) | -0.496 ns, 37 of 17,342 endpoints (the banks' sum_clear fanout); typical +2.0 ns and fast +2.9 ns pass; the flow's own report with nominal extraction read -0.059 ns | signoff-h on route-d41-h, f286370 |
-| hold at the slow, typical and fast corners, both modes | functional mode passes at all three corners; shift misses: hold -0.181 ns (slow, 16 endpoints) and reset removal -0.187 ns (slow, 4 endpoints) | signoff-h on route-d41-h, f286370 |
-| crossings bounded at 5.0 ns | met: the lane read data crossing, -0.56 ns at placement, meets its bound after the clock tree stage | signoff-e; signoff-h |
-| throughput: 125.0 words/us (FIGURE words_per_us) | 125.04 | bench run workload in signoff-h |
-| no lost or reordered words at +/-300 ppm and LANE_DEPTH-8 words of skew | passes | bench run ppm_skew in signoff-h |
+| core_clk 7.5 ns, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty, max RC) | +0.299 ns, TNS 0 (typical +2.31 ns, fast +3.05 ns); was -0.496 ns on signoff-h and clean-h | signoff-j on route-d41-j, 6a88e57 |
+| hold at the slow, typical and fast corners, both modes | functional mode passes at all three corners (worst +0.084 ns, fast); shift misses on 1 of 16,886 endpoints: -0.078 ns fast, -0.054 ns typical, -0.001 ns slow; removal passes | signoff-j on route-d41-j, 6a88e57 |
+| crossings bounded at 5.0 ns | met: the lane read data crossing, -0.56 ns at placement, meets its bound after the clock tree stage | signoff-e; signoff-j |
+| throughput: 125.0 words/us (FIGURE words_per_us) | 125.04 | bench run workload in signoff-j |
+| no lost or reordered words at +/-300 ppm and LANE_DEPTH-8 words of skew | passes | bench run ppm_skew in signoff-j |
 | about 31,000 cells, LANE_DEPTH 16 to 48 | 31,183 logic cells (46,280 with buffers and ties) at LANE_DEPTH 41 | synthesis of place-d41-e |
-| utilization 52% (cells and macros over the core less the keep-out) | 51.7% at placement (sign-off tool's figure over the whole core after routing: 50.9%) | place-d41-e, 482a891; signoff-h |
+| utilization 52% (cells and macros over the core less the keep-out) | 51.7% at placement (sign-off tool's figure over the whole core after routing: 50.9%) | place-d41-e, 482a891; signoff-j |
 | outline 1.25:1, fixed at RTL freeze | 2070 x 1656 um (3.428 mm2), keep-out 552 x 552 um | place-d41-e, 482a891 |
 | 13 scan chains, none crossing a domain | 13 chains, 8,326 flops, core chains 642 to 643, lanes 714, ring 328 | place-d41-e, `make check-targets` |
-| clock skew 0.6 ns core, 0.5 ns lanes and ring | slow corner: core 0.501 ns, lanes at most 0.117 ns, ring 0.244 ns; fast: core 0.316 ns | route-d41-h, `make report-clock-tree` |
-| clock insertion delay at most 2.7 ns | core 2.844 ns at the slow corner (misses), 1.397 ns fast; lanes at most 1.603 ns, ring 1.294 ns | route-d41-h, `make report-clock-tree` |
-| Gray buses: launch to first synchronizer at most 5.0 ns, spread at most 1.0 ns | all eight pass: worst 1.304 ns and 0.895 ns (slow), 0.509 ns and 0.327 ns (fast) | route-d41-h, `make report-gray-bus` |
-| static IR drop 3% per rail | 0.14% per rail, static, over the block's TopMetal2 supply pins (signoff-h) | signoff-h |
-| DRC and LVS clean, GDS inside the outline | GDS written with 0 errors; the kit's DRC deck: 0 violations (862 rules; SRAMs are the kit's black boxes, density not checked); LVS clean | signoff-h |
-| global route overflow, router and antenna violations | 0 overflow (Metal2 51.5%, Metal3 48.0%), 0 router violations, 0 antenna violations | route-d41-h |
-| bench, coverage (90% lines and branches) and mutants | pass: 20 of 20 bench items, coverage (lines and branches over 90%) and mutants pass | signoff-h |
+| clock skew 0.6 ns core, 0.5 ns lanes and ring | slow corner (max RC): core 0.449 ns, lanes at most 0.136 ns, ring 0.271 ns; fast: core 0.288 ns | route-d41-j, `make report-clock-tree` in signoff-j |
+| clock insertion delay at most 2.7 ns | core 2.768 ns at the slow corner (misses), 1.298 ns fast; lanes at most 1.645 ns, ring 1.315 ns | route-d41-j, `make report-clock-tree` in signoff-j |
+| Gray buses: launch to first synchronizer at most 5.0 ns, spread at most 1.0 ns | all eight pass: worst 1.843 ns and 0.761 ns (slow), 0.688 ns and 0.242 ns (fast) | route-d41-j, `make report-gray-bus` in signoff-j |
+| static IR drop 3% per rail | 0.149%, static, over the block's TopMetal2 supply pins; power 75.8 mW | signoff-j |
+| DRC and LVS clean, GDS inside the outline | GDS written with 0 errors; the kit's DRC deck: 0 violations (SRAMs are the kit's black boxes, density not checked); LVS clean | signoff-j |
+| global route overflow, router and antenna violations | 0 overflow (Metal2 51.5%, Metal3 47.2%), 0 router violations, antenna passes at sign-off | route-d41-j, signoff-j |
+| bench, coverage (90% lines and branches) and mutants | pass: 20 of 20 bench items, coverage (lines 99.0%, branches 97.5%) and mutants pass | signoff-j |
 | Murphi models | both pass; each seeded fault is caught | `make model`, e4341cf |
-| no control output unknown after reset (four-state, Icarus) | passes, 1,268 samples | `make signoff`, signoff-h |
-| scan shift through every chain | passes: all 13 chains deliver the pattern at their reported lengths | `make signoff` on route-d41-h's final netlist |
+| no control output unknown after reset (four-state, Icarus) | passes, 1,268 samples | `make signoff`, signoff-j and clean-h |
+| scan shift through every chain | passes: all 13 chains deliver the pattern at their reported lengths | `make signoff` on route-d41-j's final netlist (signoff-j) and on clean-h's |
 
 
 ## Status
 
 The RTL is frozen at commit 482a891 (LANE_DEPTH 41); a later RTL change needs a reason from a report, a
 review or a failing test. The flow takes it to GDS at the frozen outline: clock trees balanced from each clock
-mux, scan_clk balanced in front of the lane and ring muxes, global and detailed routing, antenna repair, a hold
-ECO on the routed design, fill, the hand-off views and the GDS.
+mux, scan_clk balanced in front of the lane and ring muxes, global and detailed routing, antenna repair, a timing
+ECO on the extracted routed design, fill, the hand-off views and the GDS. The flow times the slow corner with
+maximum and the fast corner with minimum RC, as sign-off does (capacitance 1.12 and 0.88 times the nominal
+extraction).
 
-`make signoff SIGNOFF_FLAGS=--record` ran once on run route-d41-h (run signoff-h, commit f286370) in the working
-checkout, with every stage's inputs unchanged by content since it was built; it was not run from a clean
-checkout. Its verdict was SIGNOFF FAIL with 27 groups passing, slack and electrical open, and
-record failing only because its pending row was still listed while the run wrote `runs/signoff.csv` (the row is
-now removed). The project's checks: placement and floorplan targets pass, the Gray-bus report and the four-state
-and scan shift simulations pass, and the clock-tree report fails on the core's insertion delay.
+`make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout of commit 2a3ec70 (run clean-h, THREADS=6): it
+rebuilt the design from synthesis to GDS and gave SIGNOFF OPEN, with slack and electrical open, every figure
+equal to the working checkout's run signoff-h, and the clock-tree report failing on the core's insertion delay.
+The flow has changed since, and the current flow's runs were made in the working checkout, every stage rebuilt
+from the changed one onward: route-d41-i (commit 816b165) and route-d41-j (commit 6a88e57), signed off as runs
+signoff-i and signoff-j (see `runs/route_closure.rst`).
 
 Open, in the order they block sign-off:
 
-- Setup at the slow corner (sign-off's max RC): -0.496 ns on 37 endpoints, all on the banks' sum_clear fanout across the die (run signoff-h). The flow repairs setup only before routing;
-  after routing it can repair hold alone (see `doc/design_review.rst`).
-- The core clock tree's insertion delay is 2.844 ns at the slow corner against 2.7; the balancing that brought
-  its skew from 0.640 to 0.501 ns slowed its latest sinks.
-- Slew and capacitance at sign-off (signoff-h): the hold ECO's delay cells drive SRAM data inputs directly
-  (A_DIN[26] 1.427 ns against 0.595 at the slow corner), three SRAM BIST inputs sit on shared tie nets, and one
-  gate output carries 314.5 fF against 300.
-- Hold in shift (signoff-h): -0.181 ns on 16 endpoints (scan_in[10] and the Gray synchronizers of lanes 0 and 2)
-  and reset removal -0.187 ns on lane_rst_n2; functional hold passes at every corner.
+- Hold in shift on one endpoint (run signoff-j): scan_in[2] into the scan input of lane 2's write
+  pointer synchronizer bit 5, -0.078 ns at the fast corner. The routed ECO took that pin for the pointer's D
+  input and gave it no delay cell; `flow/hold_eco.tcl` now matches only D inputs as pointer bits, which has not
+  been run yet.
+- The core clock tree's insertion delay is above 2.7 ns at the slow corner (2.768 ns on route-d41-i, with
+  maximum RC); its skew meets 0.6 ns.
 - The Murphi lane model leaves one hang open: a lane whose reset handshake ends just after the expected frame
   marker passed, followed by the only lane in the merge stopping. Firmware recovers by disabling the lane.
 - Six mutation survivors have no consequence at the ports that the specification pins down (in the merge's
