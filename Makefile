@@ -141,7 +141,7 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha256
 	$(call openroad,cts,$(BUILD_DIR)/4_place.odb,$@)
 
 $(STAMPS)/route.sha256: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,route,flow/route.tcl flow/clocks.tcl flow/hold_eco.tcl flow/hold_endpoints.tcl $(COMMON) $<,)
+	$(call stamp,route,flow/route.tcl flow/clocks.tcl flow/hold_eco.tcl flow/hold_endpoints.tcl flow/corner_views.tcl $(COMMON) $<,)
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha256
 	$(call openroad,route,$(BUILD_DIR)/5_cts.odb,$@)

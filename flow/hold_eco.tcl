@@ -155,8 +155,10 @@ proc hold_eco {checkpoint margin} {
   foreach line [lrange $lines 0 end-1] {
     lassign $line pin hold setup
     # A delay on some bits of a Gray pointer would widen its bit-to-bit spread (at most 1.0 ns), so
-    # every bit of a pointer's synchronizer gets the same delay cell, below.
-    if {[regexp {^(.*pointer_sync\.sync_stage1)\[\d+\]} $pin -> bus]} {
+    # every bit of a pointer's synchronizer gets the same delay cell, below. Only the D input is the
+    # pointer's: the scan input of a chain's first synchronizer bit is a pin of its own (run
+    # signoff-j: scan_in[2] to lane 2's bit 5 SCD, -0.078 ns at the fast corner, had no delay cell).
+    if {[regexp {^(.*pointer_sync\.sync_stage1)\[\d+\][^/]*/D$} $pin -> bus]} {
       if {![dict exists $gray_need $bus] || $margin - $hold > [dict get $gray_need $bus]} {
         dict set gray_need $bus [expr {$margin - $hold}]
       }

@@ -4,13 +4,8 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
 # One corner's views
-set views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-lassign [dict get $views $corner] cell_corner macro_corner
-define_corners $corner
-read_liberty $platform/sg13g2_stdcell_$cell_corner.lib
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $platform/${macro}_$macro_corner.lib
-}
+source [file join [file dirname [info script]] .. corner_views.tcl]
+read_corner_views $platform $corner
 read_db $::env(STAGE_IN)
 
 # Parasitics
