@@ -13,8 +13,10 @@ global_connect
 check_placement -verbose
 
 # Database and DEF
-# Both are written before extraction, which drops the router's patches.
-write_db $::env(STAGE_OUT)
+# Both are written before extraction, which drops the router's patches. The database goes under a
+# temporary name and takes its own name only when every other output of the stage is written, so
+# that a stage stopped half-way leaves no final.odb for make to take as done.
+write_db $::env(STAGE_OUT).part
 write_def $out/final.def
 
 # Netlist
@@ -46,3 +48,6 @@ report_design_area
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $out/final.png
+
+# The stage is complete
+file rename -force $::env(STAGE_OUT).part $::env(STAGE_OUT)
