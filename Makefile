@@ -264,8 +264,12 @@ signoff: gds
 
 # Continuous integration: the README's test command
 # Every step runs and is counted. The steps on the placed design run only when placement passed.
-CI_STEPS := ci-signoff pointer-test four-state four-state-selftest flow-place
+# The sign-off command's RTL groups (bench, coverage, mutants) read only the RTL and the bench, so they
+# run in the background beside the flow, with half of THREADS each; their log is printed when they end.
+CI_STEPS := pointer-test four-state four-state-selftest flow-place
 CI_PLACED_STEPS := check-placed ci-early check-targets check-fails scan-shift scan-shift-selftest
+CI_SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+CI_FLOW_THREADS := $(shell echo $$(( $(THREADS) - $(CI_SIGNOFF_JOBS) > 0 ? $(THREADS) - $(CI_SIGNOFF_JOBS) : 1 )))
 
 # Mutants joined once the bench passed, coverage once the RTL was frozen.
 ci-signoff:
@@ -276,14 +280,22 @@ ci-early: $(BUILD_DIR)/4_place.odb
 
 ci test:
 	@passed=0; failed=0; failures=""; \
-	step() { echo "== $$1"; if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+	step() { echo "== $$1"; if $(MAKE) --no-print-directory $$1 THREADS=$(CI_FLOW_THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
+	mkdir -p $(LOGS); rm -f $(LOGS)/ci_signoff.log $(LOGS)/ci_signoff.status; \
+	echo "== ci-signoff in the background with $(CI_SIGNOFF_JOBS) jobs, log $(LOGS)/ci_signoff.log"; \
+	( status=0; $(MAKE) --no-print-directory ci-signoff THREADS=$(CI_SIGNOFF_JOBS) > $(LOGS)/ci_signoff.log 2>&1 \
+	  || status=$$?; echo $$status > $(LOGS)/ci_signoff.status ) & signoff_job=$$!; \
 	for name in $(CI_STEPS); do step $$name; done; \
 	case "$$failures" in \
 	  *flow-place*) failed=$$((failed + $(words $(CI_PLACED_STEPS)))); \
 	                failures="$$failures, not run: $(CI_PLACED_STEPS)";; \
 	  *) for name in $(CI_PLACED_STEPS); do step $$name; done;; \
 	esac; \
+	wait $$signoff_job || true; \
+	echo "== ci-signoff"; cat $(LOGS)/ci_signoff.log; \
+	if [ "$$(cat $(LOGS)/ci_signoff.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); failures="$$failures ci-signoff"; fi; \
 	echo "failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
