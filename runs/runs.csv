@@ -40,3 +40,6 @@ release-k2,813378f (clean-k layout),41,signoff --release on a copy of clean-k's 
 clean-k2,813378f (clean-k layout; copy of its build; no stage rebuilt),41,signoff (make signoff SIGNOFF_FLAGS=--record THREADS=8),0.113 (func slow),0.000,0.064 (shift fast),0,0 (KLayout deck with extra rules),913068,55.9 (routed areas),50.89,SIGNOFF FAIL: clocks only (same item and figures as clean-k); project checks pass
 handoff-k2,813378f (clean-k layout),41,make handoff RUN=clean-k2 THREADS=8,,,,,,,,,views check 1098 of 1098 pass; clock tree and Gray-bus reports pass at both corners; port timing: 56 figures within 1 ps; earliest clock-to-output of the views 27 to 78 ps later than flat; 913 s
 ci-m,7c4eae0,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4),,,,,,,,,11 passed 0 failed in 2538 s (42 min; bench 24 min) while a 10-thread routing run and the 8-thread hand-off shared the 15 cores
+so-dev4,9ff0b54 (working build dev4: clean-k's placement, same stamp; clock tree stage onward rebuilt),41,signoff (--only clocks slack electrical on a working build),0.211 (worst setup),,0.068,,,,,,clocks 26 of 26 items pass apart from the stale pending row: clock slew 146.81 ps at typical (was 150.19); slack and electrical pass; clock tree report slow: core insertion 2.433 ns and skew 0.470 ns; Gray buses pass; working build only (final stage rerun after a stop)
+ci-n,4a9c829,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4),,,,,,,,,11 passed 0 failed in 2028 s (34 min; ci-signoff 23 min) while run clean-n routed with 10 threads on the same 15 cores
+ci-p,79f1d01,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4: 2 jobs for ci-signoff beside 2 threads for the flow),,,,,,,,,11 passed 0 failed in 1646 s (27 min; ci-signoff 27 min in the background; flow and placed checks 25 min) while run clean-n's sign-off used 10 threads on the same 15 cores
