@@ -8,17 +8,16 @@ them over a 64-bit AXI4-Stream port on ``core_clk``. Firmware reaches it over th
 and registers are given in the interface specification, and the block's own floorplan in the specification,
 section Floorplan and clocking.
 
-The block is not yet signed off. The figures below are from run clean-k, ``make signoff`` in a clean checkout of
-commit a7499a1, which built the layout from synthesis to GDS and signed it off (run clean-k2 repeated the
-sign-off at commit 813378f with the same figures). One clock pin of 8,326 misses the clock slew limit at the typical corner by
-0.19 ps (see Clocks); every other check passes.
+The block is signed off. The figures below are from run clean-n, ``make signoff`` in a clean checkout of
+commit 4a9c829 (release 1.0), which built the layout from synthesis to GDS and signed it off with SIGNOFF PASS;
+every check of the sign-off command and every project check passes.
 
 
 Figures
 =======
 
 Timing is sign-off's, on the flat layout with parasitics extracted afresh, one corner to a session, with the
-5% derates and the clock uncertainties of the constraints. Worst slack in ns, run clean-k:
+5% derates and the clock uncertainties of the constraints. Worst slack in ns, run clean-n:
 
 .. list-table::
    :header-rows: 1
@@ -31,44 +30,45 @@ Timing is sign-off's, on the flat layout with parasitics extracted afresh, one c
      - Removal
    * - functional
      - slow (1.08 V, 125 C, maximum RC)
-     - 0.113
-     - 0.212
-     - 0.303
-     - 0.740
+     - 0.211
+     - 0.187
+     - 0.349
+     - 0.733
    * - functional
      - typical (1.20 V, 25 C)
-     - 2.173
-     - 0.125
-     - 0.173
-     - 0.439
+     - 2.111
+     - 0.119
+     - 0.202
+     - 0.432
    * - functional
      - fast (1.32 V, -40 C, minimum RC)
-     - 3.045
-     - 0.075
-     - 0.098
-     - 0.277
+     - 3.009
+     - 0.068
+     - 0.119
+     - 0.271
    * - shift
      - slow
-     - 30.79
-     - 0.212
-     - 0.310
-     - 0.270
+     - 31.20
+     - 0.187
+     - 0.319
+     - 0.296
    * - shift
      - typical
-     - 34.20
-     - 0.125
-     - 0.185
-     - 0.202
+     - 34.44
+     - 0.119
+     - 0.197
+     - 0.168
    * - shift
      - fast
-     - 36.12
-     - 0.064
-     - 0.111
-     - 0.125
+     - 36.26
+     - 0.068
+     - 0.123
+     - 0.089
 
-Setup TNS is 0 in every mode and corner, and recovery passes with at least 0.9 ns. The worst setup path at the
-slow corner is the lane 0 read data crossing into its head register, and the worst shift hold is a Gray read
-pointer bit into its first synchronizer flop at the fast corner.
+Setup TNS is 0 in every mode and corner, and recovery passes with at least 1.6 ns. The worst setup path at the
+slow corner is a lane 1 buffer entry into the lane's read head register (the lane buffer's read crossing). The
+worst hold, 0.068 ns at the fast corner in both modes, is a scan input between two neighbouring accumulator
+registers of bank 0; the worst output hold is the AXI4-Stream data from the output skid buffer.
 
 .. list-table::
    :header-rows: 1
@@ -78,25 +78,25 @@ pointer bit into its first synchronizer flop at the fast corner.
      - Value
      - Run
    * - power
-     - 75.6 mW at the typical corner (clock trees 27.7 mW, SRAMs 23.9 mW), with the activity of the bench's
+     - 75.4 mW at the typical corner (clock trees 27.5 mW, SRAMs 23.9 mW), with the activity of the bench's
        workload run on the final netlist (four lanes, a long frame without idle words, 125.7 us)
-     - clean-k
+     - clean-n
    * - static IR drop
-     - VDD 0.137% (1.65 mV) and VSS 0.132% of the supply, fed over the block's TopMetal2 pins (limit 3% per
-       rail)
-     - clean-k
+     - VDD 0.137% (1.64 mV) and VSS 0.130% (1.56 mV) of the supply, fed over the block's TopMetal2 pins
+       (limit 3% per rail)
+     - clean-n
    * - outline
      - 2070 x 1656 um (3.428 mm\ :sup:`2`), keep-out 552 x 552 um
-     - clean-k
+     - clean-n
    * - standard cell area
-     - 913,068 um\ :sup:`2` without fill, and 819,622 um\ :sup:`2` of SRAM macros
-     - clean-k
+     - 910,058 um\ :sup:`2` without fill, and 819,622 um\ :sup:`2` of SRAM macros
+     - clean-n
    * - utilization, project's definition (cells and macros over the core less the keep-out)
-     - 55.9% after routing (1,732,690 over 3,100,097 um\ :sup:`2`)
-     - clean-k's areas
+     - 51.7% at placement, 55.8% after routing (1,729,679 over 3,101,157 um\ :sup:`2`)
+     - clean-n (``make check-targets`` and sign-off's areas)
    * - utilization, sign-off's definition (cells and macros over the whole core)
-     - 50.9%
-     - clean-k
+     - 50.8%
+     - clean-n
 
 The clock trees, the timing repair and the hold ECO add cells between placement and the routed layout, which
 is why the two figures of the project's definition differ.
@@ -133,8 +133,8 @@ The port budgets in the interface specification are measured from the mean arriv
 registers, not from the clock pin. The chip must therefore balance its clock trees with the block's insertion
 delay counted in, so that the registers outside and inside the block see the same edge. For balancing we give
 the early, mean and late arrival at the registers' clock pins from the block's clock pin. The table below holds
-the figures of the clock tree report on run clean-k's routed layout with each corner's SPEF (``make
-report-clock-tree``, read alongside run clean-k's sign-off), and the chip part of each mode's SDC repeats the mean at both
+the figures of the clock tree report on run clean-n's routed layout with each corner's SPEF (``make
+report-clock-tree``, run by clean-n's ``make signoff``), and the chip part of each mode's SDC repeats the mean at both
 corners. The clock tree summary, which ``make doc-reports`` generates, also walks the core clock's latest and
 earliest sink at the slow corner from the pin, stage by stage with each cell's place, and counts by unit the
 core sinks within 0.1 ns of the latest, which shows where the core tree's insertion and skew come from.
@@ -151,58 +151,57 @@ core sinks within 0.1 ns of the latest, which shows where the core tree's insert
      - Fast, late
      - Skew, slow
    * - ``core_clk``
-     - 1.733
-     - 2.041
-     - 2.487
-     - 0.733
-     - 0.893
-     - 1.093
-     - 0.504
+     - 1.714
+     - 2.006
+     - 2.433
+     - 0.729
+     - 0.883
+     - 1.068
+     - 0.470
    * - ``lane_clk0``
-     - 1.273
-     - 1.456
-     - 1.615
-     - 0.533
-     - 0.615
-     - 0.683
-     - 0.160
+     - 1.300
+     - 1.466
+     - 1.633
+     - 0.542
+     - 0.620
+     - 0.686
+     - 0.141
    * - ``lane_clk1``
-     - 1.312
-     - 1.446
-     - 1.671
-     - 0.553
-     - 0.612
-     - 0.706
-     - 0.164
-   * - ``lane_clk2``
-     - 1.330
-     - 1.464
-     - 1.639
-     - 0.564
+     - 1.326
+     - 1.465
+     - 1.683
+     - 0.562
      - 0.623
-     - 0.701
-     - 0.114
+     - 0.711
+     - 0.153
+   * - ``lane_clk2``
+     - 1.357
+     - 1.499
+     - 1.665
+     - 0.586
+     - 0.646
+     - 0.721
+     - 0.110
    * - ``lane_clk3``
-     - 1.343
-     - 1.473
-     - 1.625
+     - 1.348
+     - 1.476
+     - 1.623
      - 0.570
-     - 0.625
-     - 0.690
-     - 0.084
+     - 0.626
+     - 0.689
+     - 0.076
    * - ``ring_clk``
-     - 1.014
-     - 1.144
-     - 1.298
-     - 0.425
-     - 0.502
-     - 0.613
-     - 0.127
+     - 1.017
+     - 1.158
+     - 1.301
+     - 0.421
+     - 0.506
+     - 0.591
+     - 0.119
 
-The SRAM clock pins of the core arrive between 2.08 and 2.31 ns at the slow corner and between 0.94 and 1.04 ns
-at the fast corner. Every tree meets its skew and insertion limits at both corners. The clock slew limit of
-150 ps is missed at the typical corner by one core register, ``lane_unit[0].read.read_select[13]``, at
-150.19 ps (sign-off run clean-k). It lies inside the block and changes none of the figures above.
+The SRAM clock pins of the core arrive between 2.10 and 2.34 ns at the slow corner and between 0.94 and 1.06 ns
+at the fast corner. Every tree meets its skew and insertion limits at both corners, and every clock pin meets the
+150 ps slew limit (worst 146.81 ps at the typical corner, sign-off run clean-n).
 
 For example, if the chip's tree brings ``core_clk`` to the block's pin at 1.0 ns and the block's mean core
 arrival is 2.4 ns at that corner, the block's core registers switch at about 3.4 ns, and the chip's registers

@@ -207,3 +207,23 @@ ns of room under 1.0 ns.
 The balancing buffer on the latest path (0.342 ns) is one of the early branches delayed on global routes, which
 came out later than the estimate once extracted. A tighter window on global routes would trade skew for
 insertion; with 0.213 ns of margin we left it as it is.
+
+Signed off: run clean-n
+-----------------------
+
+Run clean-n built commit 4a9c829 from a clean checkout (THREADS=10). Its tree adds commit 9ff0b54 to clean-k's:
+early pins beside later subtrees get a buf_8, and the tree builder's dummy loads stay off their net. The slow
+corner's clock tree report (``make report-clock-tree`` in the run) and the sign-off's clock slew:
+
+.. code-block:: text
+
+   clock      registers srams early_ns  mean_ns  late_ns srams_ns insertion_ns  limit  skew_ns  limit  result
+   core_clk        5142    17    1.714    2.006    2.433 2.10-2.34        2.433   2.70    0.470   0.60  pass
+   lane_clk1        714     0    1.326    1.465    1.683        -        1.683   2.70    0.153   0.50  pass
+   ring_clk         328     0    1.017    1.158    1.301        -        1.301   2.70    0.119   0.50  pass
+
+   slew/func/typ_1p20V_25C: 146.81 ps (at most 150), bank_unit[0].accumulator.result_word[19]$_DFFE_PP_/CLK; 0 of 8326 pins over
+
+At the fast corner the core's insertion delay is 1.068 ns and its skew 0.221 ns. The worst Gray bus has 1.103
+ns of delay and 0.413 ns of spread at the slow corner. Against route-d41-j, the core's insertion delay fell by
+0.335 ns, to 0.267 ns under the limit.

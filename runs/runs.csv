@@ -43,3 +43,4 @@ ci-m,7c4eae0,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4),,,,,,,,,11 
 so-dev4,9ff0b54 (working build dev4: clean-k's placement, same stamp; clock tree stage onward rebuilt),41,signoff (--only clocks slack electrical on a working build),0.211 (worst setup),,0.068,,,,,,clocks 26 of 26 items pass apart from the stale pending row: clock slew 146.81 ps at typical (was 150.19); slack and electrical pass; clock tree report slow: core insertion 2.433 ns and skew 0.470 ns; Gray buses pass; working build only (final stage rerun after a stop)
 ci-n,4a9c829,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4),,,,,,,,,11 passed 0 failed in 2028 s (34 min; ci-signoff 23 min) while run clean-n routed with 10 threads on the same 15 cores
 ci-p,79f1d01,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4: 2 jobs for ci-signoff beside 2 threads for the flow),,,,,,,,,11 passed 0 failed in 1646 s (27 min; ci-signoff 27 min in the background; flow and placed checks 25 min) while run clean-n's sign-off used 10 threads on the same 15 cores
+clean-n,4a9c829,41,signoff (make signoff SIGNOFF_FLAGS=--record THREADS=10 from a clean checkout; synthesis to GDS rebuilt),0.211 (func slow),0.000,0.068 (func and shift fast),0,0 (KLayout deck with extra rules),910058,55.8 (routed areas); 51.7 placed,50.80 (sign-off utilisation_pct),SIGNOFF PASS: 29 passed; clock slew 146.81 ps; core insertion 2.433 ns and skew 0.470 ns (slow); Gray worst 1.103 and 0.413 ns; IR 0.137%; power 75.4 mW; four-state and scan shift pass; flow 77 min; sign-off 78 min; make ended after 2 h 35 min

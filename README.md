@@ -9,43 +9,41 @@ register ring clock.
 
 ![Routed design: banks 0 to 3 north and 4 to 7 south, the PLL keep-out on the west edge, the code table in the spine](doc/images/routed.png)
 
-The picture is the routed block of run clean-k (`make gds`, then `make picture-routed`); the placed design is in
+The picture is the routed block of run clean-n (`make gds`, then `make picture-routed`); the placed design is in
 `doc/images/placement.png`.
 
-**The design is not signed off.** `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout and gave
-SIGNOFF FAIL on one item: one clock pin of 8,326 has 150.19 ps of slew at the typical corner against 150 ps.
-Every other check of the sign-off command passes, the core clock tree now meets its insertion delay, and the
-shift hold miss of the earlier runs is closed. `signoff/pending` lists the open item with its figure and cause.
+**The design is signed off.** `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout of commit 4a9c829
+(run clean-n) and ended in `SIGNOFF PASS merbabu_pcc: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, with every project check, report and simulation passing. Release 1.0 is commit 4a9c829 (tag
+`v1.0`); `runs/signoff_clean_n.rst` has the record of the sign-off and of the release run.
 
 ## Targets
 
-Figures are from run clean-k unless a row says otherwise: `make signoff SIGNOFF_FLAGS=--record THREADS=10` in a
-clean checkout of commit a7499a1 with `build/` linked to an empty folder, which rebuilt the design from synthesis
-to GDS and signed it off. Run clean-k2 repeated the sign-off at commit 813378f, which changes only the hand-off
-scripts, documents and records, on a copy of clean-k's build, and gave the same verdict and figures.
-`runs/signoff_clean_k.rst` has the record.
+Figures are from run clean-n unless a row says otherwise: `make signoff SIGNOFF_FLAGS=--record THREADS=10` in a
+clean checkout of commit 4a9c829 with `build/` linked to an empty folder, which rebuilt the design from synthesis
+to GDS (77 minutes) and signed it off (78 minutes more).
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 7.5 ns, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty, max RC) | +0.113 ns, TNS 0 (typical +2.173 ns, fast +3.045 ns) | clean-k |
-| hold at the slow, typical and fast corners, both modes | functional +0.212, +0.125, +0.075 ns; shift +0.212, +0.125, +0.064 ns (slow, typical, fast); removal passes | clean-k |
-| crossings bounded at 5.0 ns | met in both modes at every corner | clean-k |
-| throughput: 125.0 words/us (FIGURE words_per_us) | 125.04 | bench run workload in clean-k |
-| no lost or reordered words at +/-300 ppm and LANE_DEPTH-8 words of skew | passes on the RTL and on the synthesized and final netlists | bench run ppm_skew, gatesim in clean-k |
-| about 31,000 cells, LANE_DEPTH 16 to 48 | 31,183 logic cells (46,280 with buffers and ties) at LANE_DEPTH 41 | clean-k |
-| utilization 52% (cells and macros over the core less the keep-out) | 51.7% at placement, 55.9% after routing (the clock trees, repair and ECO add cells); sign-off's figure over the whole core: 50.9% | clean-k |
-| outline 1.25:1, fixed at RTL freeze | 2070 x 1656 um (3.428 mm2, the locked die_area_um2 goal), keep-out 552 x 552 um | clean-k |
-| 13 scan chains, none crossing a domain | 13 chains, 8,326 flops; scan shift passes through every chain | `make check-targets`, `make scan-shift` in clean-k |
-| clock skew 0.6 ns core, 0.5 ns lanes and ring | slow corner (max RC): core 0.504 ns, lanes at most 0.164 ns, ring 0.127 ns | `make report-clock-tree` in clean-k |
-| clock insertion delay at most 2.7 ns | core 2.487 ns at the slow corner (was 2.768 ns); lanes at most 1.671 ns, ring 1.298 ns | `make report-clock-tree` in clean-k |
-| clock slew 150 ps at the clock pins | **misses**: 150.19 ps at the typical corner on 1 of 8,326 pins (lane 0's read select bit 13); the slow and fast corners pass | clean-k |
-| Gray buses: launch to first synchronizer at most 5.0 ns, spread at most 1.0 ns | all eight pass: worst 1.277 ns and 0.545 ns at the slow corner, 0.475 ns and 0.174 ns at the fast corner | `make report-gray-bus` in clean-k |
-| static IR drop 3% per rail | VDD 0.137% (1.65 mV), VSS 0.132%, over the block's TopMetal2 supply pins; power 75.6 mW (typical, bench run workload) | clean-k |
-| DRC and LVS clean, GDS inside the outline | the kit's DRC deck with its extra rules: 0 violations (SRAMs are the kit's black boxes, density not checked); LVS clean | clean-k |
-| global route overflow, router and antenna violations | 0 overflow, 0 router violations, antenna passes | clean-k |
-| bench, coverage (90% lines and branches) and mutants | 21 of 21 bench items; lines 99.0%, branches 97.8%; mutants 29 of 30 and 18 of 20 caught | clean-k |
+| core_clk 7.5 ns, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty, max RC) | +0.211 ns, TNS 0 (typical +2.111 ns, fast +3.009 ns) | clean-n |
+| hold at the slow, typical and fast corners, both modes | functional +0.187, +0.119, +0.068 ns; shift +0.187, +0.119, +0.068 ns (slow, typical, fast); removal passes | clean-n |
+| crossings bounded at 5.0 ns | met in both modes at every corner | clean-n |
+| throughput: 125.0 words/us (FIGURE words_per_us) | 125.04 | bench run workload in clean-n |
+| no lost or reordered words at +/-300 ppm and LANE_DEPTH-8 words of skew | passes on the RTL and on the synthesized and final netlists | bench run ppm_skew, gatesim in clean-n |
+| about 31,000 cells, LANE_DEPTH 16 to 48 | 31,183 logic cells (46,280 with buffers and ties) at LANE_DEPTH 41 | clean-n |
+| utilization 52% (cells and macros over the core less the keep-out) | 51.7% at placement, 55.8% after routing (the clock trees, repair and ECO add cells); sign-off's figure over the whole core: 50.8% | clean-n |
+| outline 1.25:1, fixed at RTL freeze | 2070 x 1656 um (3.428 mm2, the locked die_area_um2 goal), keep-out 552 x 552 um | clean-n |
+| 13 scan chains, none crossing a domain | 13 chains, 8,326 flops; scan shift passes through every chain | `make check-targets`, `make scan-shift` in clean-n |
+| clock skew 0.6 ns core, 0.5 ns lanes and ring | slow corner (max RC): core 0.470 ns, lanes at most 0.153 ns, ring 0.119 ns | `make report-clock-tree` in clean-n |
+| clock insertion delay at most 2.7 ns | core 2.433 ns at the slow corner (2.768 ns before the tree's rework); lanes at most 1.683 ns, ring 1.301 ns | `make report-clock-tree` in clean-n |
+| clock slew 150 ps at the clock pins | 146.81 ps at the typical corner, the worst of 8,326 pins in both modes | clean-n |
+| Gray buses: launch to first synchronizer at most 5.0 ns, spread at most 1.0 ns | all eight pass: worst 1.103 ns and 0.413 ns at the slow corner, 0.402 ns and 0.123 ns at the fast corner | `make report-gray-bus` in clean-n |
+| static IR drop 3% per rail | VDD 0.137% (1.64 mV), VSS 0.130% (1.56 mV), over the block's TopMetal2 supply pins; power 75.4 mW (typical, bench run workload) | clean-n |
+| DRC and LVS clean, GDS inside the outline | the kit's DRC deck with its extra rules: 0 violations (SRAMs are the kit's black boxes, density not checked); LVS clean | clean-n |
+| global route overflow, router and antenna violations | 0 overflow, 0 router violations, antenna passes | clean-n |
+| bench, coverage (90% lines and branches) and mutants | 21 of 21 bench items; lines 99.0%, branches 97.8%; mutants 29 of 30 and 18 of 20 caught | clean-n |
 | Murphi models | both pass; each seeded fault is caught | `make model`, e4341cf |
-| no control output unknown after reset (four-state, Icarus) | passes | `make four-state` in clean-k |
+| no control output unknown after reset (four-state, Icarus) | passes | `make four-state` in clean-n |
 
 
 ## Status
@@ -58,11 +56,14 @@ GDS. The hand-off views (`make handoff`) are built from the final database. The 
 maximum and the fast corner with minimum RC, as sign-off does (capacitance 1.12 and 0.88 times the nominal
 extraction).
 
-Closed since the last sign-off (runs in `runs/clock_insertion.rst`):
+Closed in run clean-n (records in `runs/clock_insertion.rst` and `runs/signoff_clean_n.rst`):
 
-- The core clock tree's insertion delay, 2.768 ns on route-d41-j, is 2.487 ns at the slow corner.
-- The shift hold miss on lane 2's write pointer synchronizer meets (worst shift hold +0.064 ns).
-- Three of the six mutation survivors, each seen at a port in test mode, are now caught by bench run
+- The core clock tree's insertion delay, 2.768 ns on route-d41-j, is 2.433 ns at the slow corner, with a
+  core skew of 0.470 ns.
+- The clock slew miss of run clean-k (150.19 ps on one lane read register) is gone: early pins beside later
+  subtrees get a buf_8, and the worst clock pin is at 146.81 ps.
+- The shift hold miss on lane 2's write pointer synchronizer meets (worst shift hold +0.068 ns).
+- Three of the six mutation survivors, each seen at a port in test mode, are caught by bench run
   resets_core. The three with no consequence at the ports keep their written argument in
   `doc/design_review.rst`.
 - The lane model's open hang is shown at the ports by bench run lane_hang, with the firmware recovery in the
@@ -70,20 +71,16 @@ Closed since the last sign-off (runs in `runs/clock_insertion.rst`):
 
 Open:
 
-- Clock slew at one pin, 150.19 ps at the typical corner against 150 ps. The pin's clock net is driven by a
-  buf_4 that the balancing put in front of four early pins about 250 um apart. The flow now gives such groups a
-  buf_8 and leaves the tree builder's dummy loads out of them (commit 9ff0b54), which has not been signed off
-  from a clean checkout.
 - The lane model's hang stays open in the RTL; firmware recovers by disabling the stopped lane.
 - The Liberty views take each output's earliest clock-to-output from its latest path, so a chip-level hold check
   on the block's outputs is optimistic by 27 to 78 ps (run clean-k2); the integration notes give the
   margin to keep.
-- CI passes on a clean clone with an empty HOME but took 33 and 42 minutes (runs ci-k and ci-m, THREADS=4, with
-  routing runs sharing the machine), above the 20-minute aim; the bench alone took 19 and 24 minutes.
+- The core_rst_n pin carries 0.25 pF (no buffer at the pin); the chip's driver sees that load.
+- CI passes on a clean clone with an empty HOME. With the sign-off command's RTL groups beside the flow it took
+  27 minutes (run ci-p, THREADS=4, beside a 10-thread sign-off run), against 34 minutes in sequence (run ci-n);
+  that is still above the 20-minute aim.
 
-`signoff/pending` lists every item that the sign-off command finds open, with its figure. Release 1.0 is not
-made, because the release bars allow nothing open (`signoff run --release` on clean-k's layout gave SIGNOFF
-FAIL on the same clock pin).
+`signoff/pending` is empty.
 
 ## Using it
 
