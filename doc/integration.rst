@@ -210,8 +210,8 @@ that talk to the AXI4-Stream port should be clocked at 3.4 ns too.
 The input ports are constrained with an ``sg13g2_buf_4`` driver and the outputs with a 10 fF load. The flow
 puts an ``sg13g2_buf_4`` at the pin of every port that switches, but the timing repair and the hold ECO can
 replace it with a fanout buffer or a delay cell. The capacitance of each input pin in the Liberty views holds the
-net inside the block and is the load that the chip's driver sees. In run clean-k2 every input is at most
-20 fF except ``core_rst_n`` at 0.25 pF, whose pin drives a long net to two fanout buffers with no buffer at the
+net inside the block and is the load that the chip's driver sees. In run handoff-n (release 1.0's layout) every
+input is at most 22 fF except ``core_rst_n`` at 0.26 pF (slow view; 0.21 pF fast), whose pin drives a long net to two fanout buffers with no buffer at the
 pin, so the chip must drive it with a cell that meets its own slew limit into that load.
 
 
@@ -462,7 +462,8 @@ dev-rehearsal, on an earlier layout, the latest core arrival at the slow corner 
 
 ``make report-port-timing`` times a few ports of each interface once through the views and once on the flat
 design with the same SPEF, and fails if setup, hold or the latest clock-to-output differ by more than 10 ps. In
-run clean-k2 all 56 compared figures agree to within 1 ps in both modes and at both corners.
+run handoff-n, on release 1.0's layout, all 56 compared figures agree to within 1 ps in both modes and at both
+corners.
 
 What the views leave out:
 
@@ -472,7 +473,7 @@ What the views leave out:
 - Earliest clock-to-output. An arc has one delay table per corner, and ``write_timing_model`` fills it from the
   latest path. The earliest output change at the flat design comes sooner, so a hold check at the chip against
   an output of the block is optimistic by the difference, which the port timing reports show for every
-  interface (27 to 78 ps at the 16 outputs compared in run clean-k2). The chip should keep at least that much hold margin on paths
+  interface (9 to 85 ps at the 16 outputs compared in run handoff-n). The chip should keep at least that much hold margin on paths
   from the block's outputs, or time them flat with the netlist and SPEF.
 - Paths inside the block, the crossings and their bounds, and the asynchronous ports' bounds. These are closed
   inside the block with the block part of the SDC.

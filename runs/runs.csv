@@ -44,3 +44,4 @@ so-dev4,9ff0b54 (working build dev4: clean-k's placement, same stamp; clock tree
 ci-n,4a9c829,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4),,,,,,,,,11 passed 0 failed in 2028 s (34 min; ci-signoff 23 min) while run clean-n routed with 10 threads on the same 15 cores
 ci-p,79f1d01,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4: 2 jobs for ci-signoff beside 2 threads for the flow),,,,,,,,,11 passed 0 failed in 1646 s (27 min; ci-signoff 27 min in the background; flow and placed checks 25 min) while run clean-n's sign-off used 10 threads on the same 15 cores
 clean-n,4a9c829,41,signoff (make signoff SIGNOFF_FLAGS=--record THREADS=10 from a clean checkout; synthesis to GDS rebuilt),0.211 (func slow),0.000,0.068 (func and shift fast),0,0 (KLayout deck with extra rules),910058,55.8 (routed areas); 51.7 placed,50.80 (sign-off utilisation_pct),SIGNOFF PASS: 29 passed; clock slew 146.81 ps; core insertion 2.433 ns and skew 0.470 ns (slow); Gray worst 1.103 and 0.413 ns; IR 0.137%; power 75.4 mW; four-state and scan shift pass; flow 77 min; sign-off 78 min; make ended after 2 h 35 min
+handoff-n,4a9c829 (clean-n layout),41,make handoff RUN=clean-n THREADS=4,,,,,,,,,views check 1098 of 1098 pass; clock tree and Gray-bus reports pass at both corners; port timing: 56 figures within 1 ps; earliest clock-to-output of the views 9 to 85 ps later than flat; core_rst_n 0.26 pF; 869 s beside the release run

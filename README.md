@@ -73,9 +73,10 @@ Open:
 
 - The lane model's hang stays open in the RTL; firmware recovers by disabling the stopped lane.
 - The Liberty views take each output's earliest clock-to-output from its latest path, so a chip-level hold check
-  on the block's outputs is optimistic by 27 to 78 ps (run clean-k2); the integration notes give the
-  margin to keep.
-- The core_rst_n pin carries 0.25 pF (no buffer at the pin); the chip's driver sees that load.
+  on the block's outputs is optimistic by 9 to 85 ps (run handoff-n on release 1.0's layout); the integration
+  notes give the margin to keep.
+- The core_rst_n pin carries 0.26 pF at the slow corner (no buffer at the pin); the chip's driver sees that
+  load.
 - CI passes on a clean clone with an empty HOME. With the sign-off command's RTL groups beside the flow it took
   27 minutes (run ci-p, THREADS=4, beside a 10-thread sign-off run), against 34 minutes in sequence (run ci-n);
   that is still above the 20-minute aim.
