@@ -87,7 +87,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff`, the pointer test, the four-state reset simulation, the flow through placement with its checks, the scan shift simulation, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, mutants and coverage through `signoff` (in the background, with half of THREADS), and beside them the pointer test, the four-state reset simulation, the flow through placement with its checks, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/merbabu_pcc/` |
 | `make cts route final gds` | clock trees, routing with the hold ECO, fill, the netlist and SPEF, and the GDS |
 | `make handoff RUN=name` | the views (LEF, Liberty per mode and corner, SDC parts), their check, the clock tree, Gray-bus and port timing reports, in `build/merbabu_pcc/handoff/` with a manifest |
