@@ -46,3 +46,4 @@ ci-p,79f1d01,41,CI (.ci/run on a clean clone; empty HOME; THREADS=4: 2 jobs for 
 clean-n,4a9c829,41,signoff (make signoff SIGNOFF_FLAGS=--record THREADS=10 from a clean checkout; synthesis to GDS rebuilt),0.211 (func slow),0.000,0.068 (func and shift fast),0,0 (KLayout deck with extra rules),910058,55.8 (routed areas); 51.7 placed,50.80 (sign-off utilisation_pct),SIGNOFF PASS: 29 passed; clock slew 146.81 ps; core insertion 2.433 ns and skew 0.470 ns (slow); Gray worst 1.103 and 0.413 ns; IR 0.137%; power 75.4 mW; four-state and scan shift pass; flow 77 min; sign-off 78 min; make ended after 2 h 35 min
 handoff-n,4a9c829 (clean-n layout),41,make handoff RUN=clean-n THREADS=4,,,,,,,,,views check 1098 of 1098 pass; clock tree and Gray-bus reports pass at both corners; port timing: 56 figures within 1 ps; earliest clock-to-output of the views 9 to 85 ps later than flat; core_rst_n 0.26 pF; 869 s beside the release run
 release-n,4a9c829 (clean-n build; runs/signoff.csv as recorded by clean-n),41,signoff --release -j 8 on clean-n's build,0.211 (func slow),0.000,0.068,0,0 (main rules; extra rules left out by the release for over 10000 cells),910058,,50.80,SIGNOFF PASS: 30 passed (record 16 of 16); every figure equal to clean-n's; 34 min
+ci-q,a068cd0,41,CI (.ci/run on a clean clone; empty HOME; default THREADS=8: 4 jobs for ci-signoff beside 4 threads for the flow),,,,,,,,,11 passed 0 failed in 1465 s (24 min; ci-signoff 24 min; flow and placed checks 18 min) with nothing else running

@@ -77,9 +77,10 @@ Open:
   notes give the margin to keep.
 - The core_rst_n pin carries 0.26 pF at the slow corner (no buffer at the pin); the chip's driver sees that
   load.
-- CI passes on a clean clone with an empty HOME. With the sign-off command's RTL groups beside the flow it took
-  27 minutes (run ci-p, THREADS=4, beside a 10-thread sign-off run), against 34 minutes in sequence (run ci-n);
-  that is still above the 20-minute aim.
+- CI passes on a clean clone with an empty HOME in 24 minutes at the default THREADS=8 on an otherwise idle
+  machine (run ci-q), a little above the 20-minute aim. The sign-off command's RTL groups (bench, coverage and
+  mutants, 24 minutes with 4 jobs, most of it Verilator builds) now run beside the flow (18 minutes with 4
+  threads), against 34 minutes in sequence at THREADS=4 under load (run ci-n).
 
 `signoff/pending` is empty.
 
