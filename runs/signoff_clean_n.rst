@@ -1,7 +1,7 @@
 Clean-checkout sign-off, release run and hand-off of release 1.0
 ================================================================
 
-Run clean-n cloned commit 4a9c829 into an empty folder beside the lock, linked ``build/`` to a new, empty folder
+Run clean-n cloned commit 4a9c829 into an empty folder, linked ``build/`` to a new, empty folder
 and ran ``make signoff SIGNOFF_FLAGS=--record THREADS=10``. The flow rebuilt the design from synthesis to GDS in
 77 minutes (17:33:10 to 18:50:00 UTC), the sign-off command took 78 minutes (its DRC with the kit's extra rules
 72 of them), and the project's checks, reports and simulations 4 minutes more (make ended 20:08:27, exit 0).
