@@ -495,7 +495,19 @@ these rules and checks that together they hold every command of the closed SDC.
 Recovering a stopped merge
 ==========================
 
-One sequence of lane faults stops the merge without any flag. A lane whose reset, or whose clear handshake, ends
+Release 1.1 recovers a stopped merge in hardware, and the firmware watch described below for release 1.0 is no
+longer needed. When a lane out of the merge shows a frame marker ahead of the one that the merge waits for while
+the lanes in the merge have nothing to send, the stall timer starts, and after ``STALL_WAIT`` cycles (1.12 us at
+depth 41) the lanes in the merge leave and the block starts up again on the lanes that still send
+(specification, section Stall timer). STATUS.merge_recovered (bit 15) is then set, with the left_merge bits of
+the lanes that were removed. Firmware should treat the bit like left_merge: log it and clear it by writing 1. A
+pause of the receiver or a back-pressure stall of any length never sets it.
+
+The firmware sequence below may stay in firmware written for release 1.0. It finds nothing to do on release 1.1,
+because FRAME moves again within a few microseconds of the stop. Bench run lane_hang runs it against release 1.1
+and checks that the lane that still sends stays enabled and in the merge.
+
+The rest of this section describes release 1.0. One sequence of lane faults stops the merge without any flag. A lane whose reset, or whose clear handshake, ends
 just after the frame marker that the merge expects next has passed on that lane waits for a marker that it will
 never see again, so it discards every word. If the only lane left in the merge then stops delivering words before
 its own copy of that marker, no lane shows a marker and the wait timer never starts. The merge then waits for the

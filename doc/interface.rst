@@ -295,7 +295,7 @@ Registers are 32 bits wide. Unlisted bits read 0 and ignore writes. Reset values
      - STATUS
      - RO, W1C
      - [3:0] overrun (W1C), [7:4] left_merge (W1C), [11:8] in_merge, [12] running, [13] readout_busy,
-       [14] sweep_busy
+       [14] sweep_busy, [15] merge_recovered (W1C, release 1.1)
      - 0x00000000
    * - 0x03
      - FRAME
@@ -338,8 +338,10 @@ the access. The fields behave as follows.
 * STATUS.overrun bit N is set when a word of lane N is dropped at a full buffer while the merge is in RUN and the
   lane is enabled. STATUS.left_merge bit N is set when lane N leaves the merge for a marker mismatch, a wait
   timeout or a full buffer of another lane that waits for it at a marker, or does not join at the end of a
-  start-up. Writing 1 clears a bit. A flag raised in the cycle of its clear stays set. in_merge, running (the
-  merge is in RUN), readout_busy and sweep_busy show the present state.
+  start-up, or when the stall timer removes it. STATUS.merge_recovered is set when the stall timer expires and
+  the block restarts on the lanes that still send (specification, section Stall timer). Release 1.0 reads bit 15
+  as 0. Writing 1 clears a bit. A flag raised in the cycle of its clear stays set. in_merge, running (the merge
+  is in RUN), readout_busy and sweep_busy show the present state.
 * FRAME is updated in the cycle in which the frame's last beat can first appear on the pins, two cycles after it
   was written into the output FIFO. The count includes every frame read out since the core reset, modulo
   65536.

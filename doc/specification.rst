@@ -348,13 +348,49 @@ If no lane is left in the merge during RUN, because every lane left, was disable
 restarts. It waits for any readout in progress to finish and then enters START, with the clear sweep and zeroed
 background counts, so the next frame starts from empty banks.
 
+Stall timer
+-----------
+
+The wait timer runs only while some lane waits at a marker. One sequence of lane faults leaves no lane doing so:
+a lane whose reset or clear handshake ends just after the expected frame marker has passed on that lane waits for
+a marker that it will never see again and discards every word, and the only lane left in the merge then stops
+before its own copy of that marker. Release 1.0 waited for good in that case. Release 1.1 adds a stall timer
+that ends it.
+
+Silence alone never starts the stall timer, since a receiver may pause for any time between frames or scans and
+the readout may hold the merge for any time under back-pressure. The timer starts only on evidence that the
+stream goes on without the merge: an eligible lane out of the merge discards a frame marker ahead of next_frame
+(its number less next_frame, modulo 2\ :sup:`14`, is 1 to 8191) while no lane in the merge has a word at its head.
+A marker behind next_frame is no such evidence, because a lane that dropped words under back-pressure and left
+the merge still discards the older markers in its buffer. Once started it counts one a cycle
+for as long as no lane in the merge has a word. It is cleared, and must be started again by new evidence, when a
+lane in the merge shows a word, while the readout holds the merge, in START and when no lane is left in the merge.
+
+When the stall timer reaches ``STALL_WAIT`` (equal to ``MARKER_WAIT``, 149 cycles at depth 41), every lane in the
+merge leaves without popping a word and has its ``left_merge`` flag set, and STATUS.merge_recovered is set. No
+lane is then left, so the deskew restarts in the next cycle by the rule above: the clear sweep runs, the
+background counts are zeroed, and the eligible lanes discard up to their first frame marker and join at the end
+of START. The expiry changes no pop and no register of the lane units. The lanes that still send join on the
+first frame marker that they hold after the sweep, at once if every eligible lane holds one and otherwise after
+``MARKER_WAIT`` (a stopped lane that stays enabled never holds). The frame after that marker is read out and
+marked as the first frame. The frames from the stop until then are lost. The bound is derived in section Sizes
+and margins.
+
+A healthy lane out of the merge within the tolerated skew holds next_frame before it could show a later marker,
+so only a lane that missed next_frame (reset, disabled or dropping while it passed) gives the evidence. A lane
+in the merge within the tolerated skew then shows the discarded marker, or a word ahead of it, before the timer
+expires, so the stall timer never removes a lane that still sends. A corrupted frame number ahead of next_frame
+on a lane out of the merge, during a pause of the lanes in the merge longer than ``STALL_WAIT``, restarts the
+block as a corrupted held marker can (section Rejoin and restart).
+
 Flags
 -----
 
 Each lane has two sticky flags in STATUS. ``overrun`` is set by a word dropped at a full buffer while the merge
 is in RUN and the lane is enabled. ``left_merge`` is set when the lane leaves for a marker mismatch, a photon
-ahead of the frame's first shot marker, a timeout or a full buffer, or does not join at the end of START. A lane
-that is reset or disabled leaves without setting ``left_merge``.
+ahead of the frame's first shot marker, a timeout, a full buffer or the stall timer, or does not join at the end
+of START. A lane that is reset or disabled leaves without setting ``left_merge``. A third sticky flag,
+``merge_recovered``, is set when the stall timer expires.
 
 For the peak beats, the merge also records for each frame and lane whether a word was dropped and whether the
 lane was out of the merge at any time, for whatever reason. A lane that joins on the frame's opening marker
@@ -838,6 +874,17 @@ Sizes and margins
      - ((41 - 6) x 128) / 30 = 149 cycles = 1,118 ns, against 33 words x 32 ns = 1,056 ns of tolerated skew and
        43 words x 32 ns = 1,376 ns until a buffer and head queue that start empty fill (at depth 32: 110 cycles,
        768 ns and 1,088 ns).
+   * - stall timer
+     - The evidence is a frame marker at the head of a lane out of the merge, compared a cycle later, so that lane
+       received it at least 3 core cycles earlier. A lane in the merge within the tolerated skew receives the
+       same marker at most ``LANE_DEPTH`` - 8 word times (1,056 ns) after it, and its head shows a word no later
+       than the marker after the same synchronizer steps. ``STALL_WAIT`` = ``MARKER_WAIT`` = 149 cycles
+       (1,118 ns) leaves the same two words of margin as the wait timeout, so a healthy lane clears the timer
+       first. From the discarded marker the block takes 149 cycles to expire, 2 cycles to leave and enter
+       START and 256 cycles of clear sweep, and then 2 cycles of compare after the lanes that still send hold
+       their next frame marker, plus ``MARKER_WAIT`` while a stopped lane stays enabled: about 560 cycles
+       (4.2 us) when that marker is already held at the end of the sweep. Accumulation resumes with the frame
+       after that marker.
    * - full buffer level
      - A lane holds up to 34 words (32 entries, head and second) before it drops one. Between the write that
        reaches the level and the first entry freed at the lane side there are up to 4 core cycles for the write

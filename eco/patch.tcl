@@ -1,0 +1,430 @@
+# Functional patch on the released routed database: new gates and registers, the core reset buffer,
+# incremental routing, timing repair on the patch, antennas and fill
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/clocks.tcl
+source flow/hold_eco.tcl
+time_scan_clock
+package require json
+
+set report_dir $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set channel [open $::env(PATCH)]
+set patch [json::json2dict [read $channel]]
+close $channel
+
+# Start state
+# Every cell's place and master are kept, so that the end of the stage can show what moved.
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set ::touched {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# Incremental routing from here
+# The fill comes out so that the new cells find room, and the global router follows every change below.
+remove_fillers
+global_route -start_incremental
+
+# Names
+# The database keeps the brackets of synthesis names escaped, as in DEF.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Nets
+proc patch_net {name} {
+  if {[string match patch:* $name]} {
+    set name [db_name eco_net.[string range $name 6 end]]
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $::block $name]
+    }
+    return $net
+  }
+  if {[string match constant:* $name]} {
+    return [tie_net [string index $name end]]
+  }
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    utl::error FLW 901 "ECO: net $name is not in the start database"
+  }
+  # An input port reaches the logic through its pin buffer
+  if {[llength [$net getBTerms]] && [$net getFirstOutput] eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+        return [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Constants come from one tie cell of each kind, placed with the patch
+set ::tie_nets {}
+proc tie_net {value} {
+  if {[dict exists $::tie_nets $value]} {
+    return [dict get $::tie_nets $value]
+  }
+  lassign [expr {$value ? {sg13g2_tiehi L_HI} : {sg13g2_tielo L_LO}}] master pin
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_$value]
+  set net [odb::dbNet_create $::block eco_net.tie_$value]
+  [$inst findITerm $pin] connect $net
+  lappend ::new_cells $inst
+  dict set ::tie_nets $value $net
+  return $net
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 902 "ECO: [$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Gates
+set ::new_cells {}
+foreach cell [dict get $patch cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    utl::error FLW 903 "ECO: no master [dict get $cell master]"
+  }
+  set inst [odb::dbInst_create $block $master [db_name eco.[dict get $cell name]]]
+  lappend ::new_cells $inst
+  dict for {pin name} [dict get $cell connections] {
+    connect_pin $inst $pin [patch_net $name]
+  }
+}
+
+# Registers
+# A new register is the scan flop of its synthesis master, on the clock, reset and scan enable nets of
+# a register of the same domain, and goes into that register's scan chain right after it.
+set new_registers {}
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  set reference [$block findInst [db_name [dict get $register reference]]]
+  if {$reference eq "NULL"} {
+    utl::error FLW 904 "ECO: reference register [dict get $register reference] is not in the start database"
+  }
+  set master [$reference getMaster]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
+  lappend ::new_cells $inst
+  lappend new_registers $inst
+  foreach pin {RESET_B SCE} {
+    connect_pin $inst $pin [[$reference findITerm $pin] getNet]
+  }
+  connect_pin $inst D [patch_net [dict get $register connections D]]
+  connect_pin $inst Q [patch_net [dict get $register connections Q]]
+  dict set clock_reference [$inst getName] $reference
+}
+
+# Changed inputs of registers and macros
+set rewired 0
+foreach item [dict get $patch rewire] {
+  lassign [split [dict get $item sink] /] name pin
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 905 "ECO: register $name is not in the start database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  # The old net may run through hold delay cells to the pin: the patch drives the pin directly, and the
+  # hold repair below sees it again.
+  connect_pin $inst $pin [patch_net [dict get $item net]]
+  lappend ::swept_from $old
+  incr rewired
+}
+utl::report "ECO: [llength [dict get $patch cells]] gates, [llength $new_registers] registers, $rewired inputs rewired"
+
+# Dead logic
+# Cells whose outputs drive nothing once the inputs above have moved are removed, back through their cone.
+# Antenna diodes count as no load.
+set ::swept {}
+proc live_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set queue $::swept_from
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [live_loads $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    continue
+  }
+  set dead 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+      set dead 0
+    }
+  }
+  if {!$dead} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    touch $pin_net
+    if {[$iterm isInputSignal]} {
+      lappend queue $pin_net
+    }
+  }
+  lappend ::swept [$inst getName]
+  # Diodes on the dead net go with it
+  foreach iterm [$net getITerms] {
+    set diode [$iterm getInst]
+    if {[string match sg13g2_antennanp [[$diode getMaster] getName]]} {
+      lappend ::swept [$diode getName]
+      odb::dbInst_destroy $diode
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset ::touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+utl::report "ECO: [llength $::swept] dead cells removed"
+
+# Core reset buffer
+# core_rst_n ran from its pin to two fanout buffers with no buffer at the pin (0.26 pF at the slow
+# corner), so a buffer goes next to the pin and takes every load, the antenna diodes of the long wire too.
+set reset_net [$block findNet core_rst_n]
+touch $reset_net
+set pin_box [lindex [[lindex [[$block findBTerm core_rst_n] getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set reset_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_core_rst_n_buffer]
+set buffered [odb::dbNet_create $block eco_net.core_rst_n_buffered]
+foreach iterm [$reset_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$reset_buffer findITerm A] connect $reset_net
+[$reset_buffer findITerm X] connect $buffered
+$reset_buffer setLocation $x $y
+$reset_buffer setPlacementStatus PLACED
+lappend ::new_cells $reset_buffer
+touch $buffered
+utl::report "ECO: [$reset_buffer getName] ([[$reset_buffer getMaster] getName]) buffers core_rst_n at its pin"
+
+# Places of the new cells
+# A new cell starts at the mean of the placed pins on its nets, so the patch gathers around the logic
+# that it joins. The gates are taken in several passes, as a gate between two new ones has a place only
+# once they have.
+proc placed_pins_mean {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$other_inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $::new_cells {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+      continue
+    }
+    set mean [placed_pins_mean $inst]
+    if {[llength $mean]} {
+      $inst setLocation {*}$mean
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $::new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    utl::error FLW 906 "ECO: no place for [$inst getName]"
+  }
+}
+
+# Legalization of the new cells only
+set new_names {}
+foreach inst $::new_cells {
+  dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock leaves of the new registers
+# A new register goes on the leaf net of the nearest register of its domain whose leaf drives fewer than
+# eight sinks, the kit's fanout limit, so the tree's buffers and their slew stay as they are.
+source [file join [file dirname [info script]] clock_leaf.tcl]
+foreach inst $new_registers {
+  set leaf [clock_leaf_for $inst [dict get $clock_reference [$inst getName]]]
+  connect_pin $inst CLK $leaf
+}
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set chains [scan_insert $new_registers $clock_reference $::env(START_SCAN_REPORT) $report_dir/scan_chains.rpt]
+
+# Incremental routing
+foreach name [dict keys $::touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_connect
+write_db $report_dir/eco_placed.odb
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas after routing
+set round 0
+while {[check_antennas -report_file $report_dir/antenna.rpt] && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+
+# Timing repair on the patch
+# The extracted timing of the routed patch, as the frozen flow's hold ECO takes it: setup fixes and
+# delay cells on the pins under the margins, with every other cell locked.
+remove_fillers
+global_route -start_incremental
+if {[hold_eco $report_dir/eco_routed.odb 0.05] > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match hold_eco_* [$inst getName]] && [$inst getName] ni $::eco_resized
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set round 0
+  while {[check_antennas -report_file $report_dir/antenna.rpt] && $round < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    incr round
+  }
+} else {
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+}
+
+# What the patch changed
+set added 0
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    continue
+  }
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_cells $name] x y start_master
+  lassign [$inst getLocation] now_x now_y
+  if {$master ne $start_master} {
+    lappend resized $name
+  } elseif {$x != $now_x || $y != $now_y} {
+    lappend moved $name
+  }
+}
+set removed {}
+dict for {name state} $start_cells {
+  if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex $state 2]]} {
+    lappend removed $name
+  }
+}
+set channel [open $report_dir/eco_changes.rpt w]
+puts $channel "added $added"
+puts $channel "removed [llength $removed]"
+puts $channel "resized [llength $resized]"
+puts $channel "moved [llength $moved]"
+puts $channel "rerouted [dict size $::touched]"
+foreach name $removed {
+  puts $channel "removed $name"
+}
+foreach name $resized {
+  puts $channel "resized $name"
+}
+foreach name $moved {
+  puts $channel "moved $name"
+}
+close $channel
+utl::report "ECO: added $added, removed [llength $removed], resized [llength $resized], moved [llength $moved]"
+if {[llength $moved]} {
+  utl::error FLW 907 "ECO: [llength $moved] cells of the start database moved (eco_changes.rpt)"
+}
+write_db $::env(STAGE_OUT)
