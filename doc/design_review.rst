@@ -144,14 +144,87 @@ targets.
        passed, followed by the only lane in the merge stopping, leaves no lane at a marker or holding
        next_frame. The wait timer never starts and the merge waits for good, with no flag raised.
      - medium
-     - No change to the frozen RTL. Firmware finds the stop by FRAME standing still for two frame periods while
-       STATUS shows running with one lane in the merge, and disables that lane, which restarts the block on the
-       other lanes (integration notes, section Recovering a stopped merge). We accepted this because the case
-       needs two lane faults within one frame, and the watch on FRAME that finds it is one that firmware keeps
-       anyway for a receiver that stops sending frames. The frames until firmware acts are lost. A timer that
-       runs while the merge waits for words would close the case in hardware, and stays a candidate if the RTL
-       is ever reopened.
-     - bench run lane_hang, lane model by hand
+     - Release 1.0: no change to the frozen RTL. Firmware finds the stop by FRAME standing still for two frame
+       periods while STATUS shows running with one lane in the merge, and disables that lane, which restarts the
+       block on the other lanes (integration notes, section Recovering a stopped merge). The frames until
+       firmware acts are lost. Release 1.1: the stall timer (specification, section Stall timer) restarts the
+       block in hardware, and the freeze was reopened for it (section Release 1.1 below).
+     - bench run lane_hang, lane model run lane_reset_stop in ``make model``
+
+Release 1.1
+===========
+
+Release 1.0 (commit 4a9c829) was signed off with two defects in what it ships, and the freeze was reopened for
+them alone.
+
+* The merge hang of case M4. A lane whose reset or clear handshake ends just after the expected frame marker
+  has passed, followed by the only lane in the merge stopping, leaves the merge waiting for good with no flag
+  raised. Firmware can only find it by watching FRAME, and the frames until it acts are lost.
+* ``core_rst_n`` loads the chip's driver with 0.26 pF at the slow corner (0.21 pF fast, run handoff-n), a long
+  net from the pin to two fanout buffers, where every other input is at most 22 fF.
+
+Both are fixed as an ECO on release 1.0's routed database (README, section Release 1.1), not by a new
+implementation. The specification gives the stall timer (section Stall timer) and the interface specification
+the new STATUS bit. The plan for the ECO was reviewed before the RTL was changed, and the cases below were
+found. Each row gives the rule or the step that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A timer that ran on silence alone would restart the block and drop a frame after every pause of the
+       receiver longer than its bound, and after every long back-pressure stall.
+     - serious
+     - The stall timer starts only when a lane out of the merge discards a frame marker ahead of next_frame while
+       no lane in the merge has a word. It is cleared while the readout holds the merge and whenever a lane in
+       the merge shows a word.
+     - bench run backpressure (a silence on every lane and a readout stall, both longer than ``STALL_WAIT``),
+       lane model seeded fault 4
+   * - E2
+     - The lane model found that two readout stalls in a row made a lane that had dropped words leave the merge
+       and then discard an older frame marker from its buffer while the lane in the merge was quiet in a gap.
+       A timer started by any marker other than next_frame and last_frame expired there with no lane fault.
+     - serious
+     - Only a marker ahead of next_frame (1 to 8191 frames, modulo 2\ :sup:`14`) is evidence. A marker behind
+       it is a backlog after drops.
+     - the lane model's run with two stalls, by hand: no failure in 70.9 million states, stopped at its
+       20-minute limit before it ended, so the case is not closed (protocol models notes)
+   * - E3
+     - Firmware written for release 1.0 disables the lane in the merge when FRAME stands still. Against a
+       hardware recovery that also acts, it could disable the lane that still sends.
+     - medium
+     - Not fixed. The block restarts about 1.1 us after the evidence, but three frames are not read out, so
+       FRAME stands still for three frame periods and the watch still acts when one lane is left. A fix would
+       hold the evidence marker instead of discarding it, which changes ``pop`` and the lane units' registers,
+       which release 1.1 must not change. The integration notes tell firmware to drop the watch or to act only
+       with no flag in STATUS (section Known weaknesses).
+     - bench run lane_hang (1.0's sequence run against 1.1), which fails on it
+   * - E4
+     - The detailed router had stopped with DRT-1010 when it read a routed database back in a session of its
+       own (run route-d41-e's trial), which would leave no way to route the patch.
+     - serious
+     - ``make eco`` first routes a trial on the start database: two nets are laid again incrementally in a
+       session of its own, and the stage fails unless the router ends with no violation.
+     - run eco-trial-a
+   * - E5
+     - A functional patch that changed a register of a lane unit would change the lane side, which runs on the
+       lane clocks and was signed off with its Gray pointers and synchronizers as they are.
+     - serious
+     - ``eco/cone.py`` lists the changed registers by comparing the two syntheses (structurally, then by proof)
+       and stops if one of them is in a lane unit.
+     - ``make eco`` (registers report)
+   * - E6
+     - CI ran release 1.0's mutants and coverage, which can no longer change, and would not see a weak test of
+       the new logic.
+     - medium
+     - CI runs release 1.1's lock, design, bench, coverage and mutants on the patched sources.
+     - ``make ci`` (ci-signoff)
 
 Known weaknesses
 ================
@@ -170,8 +243,15 @@ showed the fix.
    * - A lane whose reset handshake ends just after the expected frame marker has passed, followed by the only
        lane in the merge stopping, leaves no lane holding next_frame, so the wait timer never starts and the
        merge hangs. Firmware recovers by disabling the stopped lane.
-     - lane model, two events a run (by hand, not in ``make model``)
-     - open in the RTL; firmware recovery as in case M4, shown by bench run lane_hang
+     - lane model, two events a run (run lane_reset_stop in ``make model``)
+     - fixed in release 1.1 by the stall timer, shown by bench run lane_hang on the patched RTL and by lane
+       model run lane_reset_stop (lane_seeded_no_stall_timer fails without it)
+   * - Firmware that keeps release 1.0's watch on FRAME disables the lane that still sends after a recovery of
+       release 1.1 that leaves one lane, because three frames are not read out (the frame of the stop, the
+       frame whose marker starts the stall timer, and the frame whose marker ends the start-up).
+     - bench run lane_hang on release 1.1
+     - open; a consequence of the restart with pop unchanged. The integration notes tell firmware to drop the
+       watch or to act only with no flag in STATUS
    * - A lost shot marker goes unflagged when the only other lane is reset, stops or loses the same marker
        before the two are compared. The word format gives the merge nothing else to compare.
      - lane model, two events a run

@@ -503,9 +503,14 @@ depth 41) the lanes in the merge leave and the block starts up again on the lane
 the lanes that were removed. Firmware should treat the bit like left_merge: log it and clear it by writing 1. A
 pause of the receiver or a back-pressure stall of any length never sets it.
 
-The firmware sequence below may stay in firmware written for release 1.0. It finds nothing to do on release 1.1,
-because FRAME moves again within a few microseconds of the stop. Bench run lane_hang runs it against release 1.1
-and checks that the lane that still sends stays enabled and in the merge.
+Firmware written for release 1.0 must not keep the watch below unchanged. After a recovery that leaves one lane,
+FRAME stands still for three frame periods, because three frames are not read out: the frame in progress at the
+stop, the frame whose marker started the stall timer, and the frame whose marker ends the start-up. The watch
+then finds running at 1, readout_busy at 0 and one bit of in_merge, and disables the lane that still sends. On
+release 1.1 firmware should drop the watch, or act only when STATUS shows no flag (release 1.0 read 0x00001200
+in that case, and release 1.1 reads 0x00009120 after its recovery, with merge_recovered and the stopped lane's
+left_merge bit set). Bench run lane_hang runs the watch of release 1.0 against release 1.1 and fails on it. This
+is a known miss of release 1.1 (README, section Release 1.1).
 
 The rest of this section describes release 1.0. One sequence of lane faults stops the merge without any flag. A lane whose reset, or whose clear handshake, ends
 just after the frame marker that the merge expects next has passed on that lane waits for a marker that it will

@@ -18,15 +18,16 @@ synchronizers, the write pointer, the storage, the full check and the dropped pu
 the core clock (the request, write pointer and dropped synchronizers, the read pointer, clear_acknowledge and
 request_seen). The merge holds everything of section Deskew and merge: START with the clear sweep, the first
 holder and the wait timer, RUN with round-robin photons, the photon rule, rules 1 to 3, the wait timer run by a
-lane that holds next_frame, the rejoin rule with rejoin_open, the restart when no lane is left, the registered
-number compares (a marker pops at the earliest in the second cycle after it reached the head), and the per-frame
-flags with each lane's count of the words queued ahead of its last drop. The readout is a hold of fixed length
-after every frame marker.
+lane that holds next_frame, the rejoin rule with rejoin_open, the restart when no lane is left, the stall timer
+of release 1.1 with merge_recovered, the registered number compares (a marker pops at the earliest in the second
+cycle after it reached the head), and the per-frame flags with each lane's count of the words queued ahead of its
+last drop. The readout is a hold of fixed length after every frame marker.
 
 After power-up, with every reset asserted and released together at some cycle of the first frame, one event
 may happen at any cycle: a lane reset, a core reset (each held for any number of cycles), a lost or corrupted
 marker on either lane, a lane that stops for good, or back-pressure that stretches the readout by up to 48
-cycles.
+cycles. Run lane_reset_stop allows two events instead, one lane reset and one stopped lane in either order, and
+no event of another kind. Constants in the model set the number of events and the kinds allowed.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -50,6 +51,9 @@ cycles.
    * - ``MARKER_WAIT``
      - 110 cycles, skew + 2 words
      - 6 cycles, skew + 2 words
+   * - ``STALL_WAIT``
+     - ``MARKER_WAIT``
+     - 6 cycles, ``MARKER_WAIT``
    * - frame gap
      - 10 us, 312 words
      - 10 words
@@ -61,7 +65,10 @@ cycles.
      - 3 cycles
    * - shot and frame numbers
      - modulo 64 and 16384
-     - modulo 3
+     - modulo 4
+   * - frame marker ahead of next_frame
+     - number less next_frame is 1 to 8191
+     - number less next_frame is 1
    * - frame
      - many shots
      - two shots of one photon
@@ -90,8 +97,12 @@ first word after a lost one. The hardware never reads them. With these the model
    * - rejoin
      - an eligible lane that has not stopped misses more than two frame markers in a row, three after a fault
    * - progress
-     - neither START nor RUN pops a frame marker for three source frames while some lane is running, or rumur
+     - neither START nor RUN pops a frame marker for four source frames while some lane is running, or rumur
        finds a state without any successor
+   * - stall timer
+     - merge_recovered is set in a run without a lost or corrupted marker and without a stopped lane. Every
+       lane is silent for 20 cycles in each gap, and back-pressure can hold the merge in a readout for up to 54
+       cycles, both longer than ``STALL_WAIT`` (6 cycles).
 
 The unflagged-frame check does not apply when a marker fault hits the only lane in the merge, because no
 rule can see it there. A lost shot marker on a lone lane sends the photons behind it out with the previous
@@ -110,13 +121,21 @@ We had to settle the following where the specification leaves a choice.
 * A corrupted marker keeps its kind and gets another number. Photons are never lost or corrupted.
 * The core reads a lane's storage directly through the two-stage write pointer synchronizer. The decode
   register and the two-entry head queue of section Lane buffers are left out, which is the same for every lane.
+* The stall timer is set to 1 in the cycle in which the frame marker is discarded, which follows the registered
+  number compare as every discard of a frame marker does. The lanes in the merge leave in the cycle after the
+  timer has reached ``STALL_WAIT``, as they do at the wait timeout.
+* A frame marker discarded while the readout holds the merge does not start the stall timer, then or later.
 
 Results
 ~~~~~~~
 
 Times are wall-clock with four threads on the project machine. The count at which a failing run stops depends on
-thread timing. ``make model`` checks the rules as specified, and ``MODEL_RULES`` selects the other rule sets of
-the table. The runs marked by hand were made from edited copies of the model and are not in the makefile.
+thread timing. ``make model`` checks the rules as specified in runs lane_messages and lane_reset_stop, and
+``MODEL_RULES`` selects the other rule sets of the table. The runs marked by hand were made from edited copies of
+the model and are not in the makefile. The runs by hand other than those with two resets, stops or stalls predate
+the stall timer. They and the runs of ``original``, ``no_photon_rule``, ``no_held_timer`` and ``no_drop_count``
+were made with frame and shot numbers modulo 3, and the first three traces below come from them and keep their
+numbers.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +147,9 @@ the table. The runs marked by hand were made from edited copies of the model and
      - Time
      - Result
    * - lane_messages, rules as specified
-     - 3,153,482
-     - 5,596,461
-     - 48 to 67 s
+     - 4,738,482
+     - 8,329,185
+     - 78 to 88 s
      - passes
    * - the same, ``MARKER_WAIT`` = skew (by hand)
      - 3,133,562
@@ -147,35 +166,57 @@ the table. The runs marked by hand were made from edited copies of the model and
      - 10,172,210
      - 80 s
      - stopped at 300 traces
-   * - the same, two resets, stops or stalls (by hand)
-     - 47,430,488
-     - 88,578,253
-     - 701 s
-     - stopped at 60 traces
-   * - ``original``, the rules before the three changes below
-     - 133,953
-     - 219,821
-     - 2 s
+   * - the same, two resets, stops or stalls, stall timer on any marker but next_frame and last_frame, modulo 3
+       (by hand)
+     - 23,469,982
+     - 42,789,952
+     - 334 s
+     - fails, two readout stalls
+   * - the same, rules as specified (by hand)
+     - 70,870,000 explored
+     - not reported
+     - 1,200 s
+     - stopped at the time limit, no error
+   * - the same, stall timer on any marker but next_frame and last_frame (by hand)
+     - 33,270,000 explored
+     - not reported
+     - 540 s
+     - stopped at the time limit, no error
+   * - lane_reset_stop, rules as specified, one lane reset and one stopped lane
+     - 34,319,465
+     - 67,985,229
+     - 613 s
+     - passes
+   * - ``original``, the rules before the four changes below
+     - 562,790
+     - 997,708
+     - 7 s
      - fails, lost first shot marker
    * - ``no_photon_rule``, specified without the photon rule
-     - 58,547
-     - 106,855
+     - 88,244
+     - 147,458
      - 1 s
      - fails, lost first shot marker
    * - ``no_held_timer``, specified without the held-marker timer
-     - 523,210
-     - 844,040
-     - 7 s
+     - 552,025
+     - 865,897
+     - 8 s
      - fails, no frame marker leaves
    * - ``no_drop_count``, specified without the drop count
-     - 177,863
-     - 298,984
-     - 3 s
+     - 242,083
+     - 391,920
+     - 4 s
      - fails, drop in the wrong frame
+   * - ``no_stall_timer``, specified without the stall timer (lane_reset_stop)
+     - 2,819,940
+     - 5,337,867
+     - 46 s
+     - fails, no frame marker leaves
 
 The merge rules as first specified failed on three counterexamples, each an unflagged frame or a merge that
-stops. The specification and the RTL now have a fix for each, the model's rules follow the RTL, and each fix left
-out with the other two kept makes the model fail again on its own counterexample.
+stops, and a fourth, a merge that stops after two events, was found later. The specification has a fix for each,
+the RTL of release 1.0 for the first three, and the model's rules follow the specification. Each fix left out
+with the others kept makes the model fail again on its own counterexample.
 
 Lost first shot marker after a start-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,6 +283,42 @@ marker pops only from a head that was not popped in the cycle before, and the mo
 same way, passes with the same number of states as with an immediate count. Bench run backpressure covers it: a
 stall past the gap and a short next frame, and the overrun flag expected on the frame that lost words.
 
+A lane reset and a stop that leave no lane at a marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both lanes join at START on frame marker 1. Lane 0 is reset at the end of the gap, and its clear handshake ends
+just after its frame marker 2, which is next_frame, has gone by. Lane 1, the only lane in the merge, stops just
+before its own frame marker 2. Lane 0 discards every later frame marker until next_frame comes round again, 16,384
+frames later at full size and four in the model, and lane 1 shows no word, so no lane waits at a marker or holds
+next_frame and the wait timer does not start. No frame marker leaves the merge in that time. The stop may also come
+first, in a gap, where nothing shows it. Release 1.0 has this hang (design review, case M4), and firmware recovers
+by disabling the stopped lane.
+
+Fix (``RULE_STALL_TIMER``). The stall timer of release 1.1 starts when an eligible lane out of the merge discards a
+frame marker ahead of next_frame while no lane in the merge has a word at its head. In the trace above it starts on
+lane 0's frame marker 3. At ``STALL_WAIT`` lane 1 leaves without a pop, merge_recovered is set, the deskew
+restarts, and lane 0 joins at the end of START. Run lane_reset_stop holds the trace and passes with the timer, and
+run lane_seeded_no_stall_timer, the same run without it, fails on the progress check. Neither a pause between
+frames nor a readout hold starts the timer, since the only evidence is a frame marker that the merge has not yet
+reached. The stall timer check confirms this in every run of lane_messages and lane_reset_stop, which hold one
+readout stall at most, and seeded fault 4, a timer started by an empty merge alone, fails it in the first gap after
+a start-up. Under the rule as first specified, two stalls in a row could end in a stall timeout through the words
+they make the lanes drop (section Other results).
+
+The model numbers frames modulo 4, so only next_frame + 1 is ahead, and a marker two frames old is behind, as at
+full size. A lane whose reset ends after next_frame and the marker after it have gone by therefore sees only
+markers behind next_frame until next_frame comes round, although at full size its next marker would be ahead. It
+then holds next_frame and the wait timer restarts the block, which can take close to four source frames from the
+end of the reset, so the progress check allows four. With a bound of three, run lane_reset_stop fails on such a
+trace. Without the stall timer the lane in the hang above waits a whole source cycle for next_frame, which the
+check still reports. Without ``RULE_STALL_MARKER_AHEAD`` the timer starts, as first specified, on any discarded
+marker other than next_frame and last_frame.
+
+A single marker fault can end in a stall timeout, which the check allows. When the start-up frame marker is
+corrupted on the lane that is the first holder, that lane joins alone with a wrong next_frame, and the other
+lane's own frame marker can be ahead of it. The other lane then discards that marker while the lane in the merge
+is in the gap, and the block restarts.
+
 Other results
 ~~~~~~~~~~~~~
 
@@ -267,26 +344,41 @@ With two events a run every trace found belongs to one of two groups. In the fir
 caught because the only other lane is reset, stops or loses the same marker before the two lanes' markers are
 compared, and the photons behind the lost marker stay in the frame without a flag. All 300 traces of the run
 with two events are of this kind. No rule short of holding every photon could see this. The second group, found
-by the run without marker faults, is a real hang, and the held-marker timer does not cover it. Lane 0 is reset,
-and its handshake ends just after the frame marker that the merge expects next has passed. Lane 1, the only lane
-in the merge, stops before or after the reset. Lane 0 discards every later frame marker, because none equals
-next_frame again, so it never holds one and no lane starts the timer. Firmware can recover by disabling the
-stopped lane, which restarts the deskew. A rule that removes a lane in the merge that shows no word while another
-lane passes frame markers would cover it, but we found no form of it that a single corrupted marker cannot turn
-against healthy lanes, so the case stays open. In both runs rumur also reports a deadlock for a state whose every
+by the run without marker faults, is the hang after a lane reset and a stop described above, which the held-marker
+timer does not cover and the stall timer ends. In both runs rumur also reports a deadlock for a state whose every
 successor ends in an error already counted, and those traces, 120 and 30 of them, have the same events as the
 others.
+
+With the stall timer as first specified, started by any discarded marker other than next_frame and last_frame,
+and with frame numbers modulo 3, the run with two resets, stops or stalls failed on its first trace after 334 s.
+Allowed up to 100,000 traces, it was stopped after 1,003 s and about 71 million states with 32 traces, none of them
+a hang. Every trace had two readout stalls in a row and no other event, and 12 of them were deadlock reports of the
+kind above. In 14, the two stalls lasted 94 to 96 cycles together, longer than that model's source cycle of 90
+cycles, so a word stayed in a buffer until the checker's slot numbers repeated and the order check failed. This
+was a limit of the checker, which the source cycle of 120 cycles at modulo 4 removes. In the other 6, the stalls
+lasted 82 to 85 cycles together. Both lanes dropped words, one lane left the merge, and it then discarded an older
+frame marker still in its buffer while the lane in the merge had emptied its buffer in the gap. Modulo 3 that
+marker is neither next_frame nor last_frame, so the stall timer expired and merge_recovered was set in a run
+without a lane fault.
+
+The specification has since been changed so that only a marker ahead of next_frame starts the timer, which an older
+marker never is. With this rule and frame numbers modulo 4, the same run found no error in 1,200 s. It was stopped
+at that limit after about 70.9 million states without having covered its state space, so the case is not shown
+closed, only not found again within that depth. The same run with the rule as first specified, also modulo 4, found
+no error either in 540 s and about 33.3 million states. So far the runs at modulo 4 do not reach the depth of the
+old failure and do not tell the two rules apart, and the case stays open until a run covers its state space.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lanes 2 and 3, and with them any majority among lanes, the round-robin order among more than two lanes and the
-full ``MARKER_WAIT`` margin. Firmware lane_enable and disable. The Gray code, its bit-to-bit skew and
-metastability, since the pointers are binary and the synchronizers sample exact values (the lane edges fall at
-any cycle, which varies the latency by a cycle). The input register at the pins, the decode register and the
-head queue. The full-buffer rule of section Full buffer. Photon content, the code table, the weights, the sweep
-and the readout beyond their timing. Idle words inside a frame. Kind changes of a marker, lost or corrupted
-photons. More than one event a run in ``make model``.
+full ``MARKER_WAIT`` and ``STALL_WAIT`` margins. Firmware lane_enable and disable, and the clear of
+merge_recovered. The Gray code, its bit-to-bit skew and metastability, since the pointers are binary and the
+synchronizers sample exact values (the lane edges fall at any cycle, which varies the latency by a cycle). The
+input register at the pins, the decode register and the head queue. The full-buffer rule of section Full buffer.
+Photon content, the code table, the weights, the sweep and the readout beyond their timing. Idle words inside a
+frame. Kind changes of a marker, lost or corrupted photons. More than one event a run in ``make model``, except
+in run lane_reset_stop.
 
 Bank pipeline
 -------------
@@ -321,7 +413,7 @@ Seeded faults
 -------------
 
 ``make model-seeded`` builds each fault into a copy of its model, the lane faults on the specified rules so that
-only the fault can fail, and requires an error trace. Every seeded run fails within 12 s, and the count at
+only the fault can fail, and requires an error trace. Every seeded run fails within 46 s, and the count at
 which it stops varies from run to run.
 
 .. list-table::
@@ -333,30 +425,38 @@ which it stops varies from run to run.
      - First error
    * - lane_seeded_1
      - a lane out of the merge rejoins only on next_frame, not on last_frame
-     - an eligible lane stays out of the merge (299,801 states)
+     - an eligible lane stays out of the merge (215,693 states)
    * - lane_seeded_2
      - a lane rejoins on last_frame whether or not rejoin_open is set
-     - unflagged lane did not end the frame with the merge (138,197 states)
+     - unflagged lane did not end the frame with the merge (45,081 states)
    * - lane_seeded_3
      - the wait timer is one cycle shorter than the skew
-     - a lane leaves the merge in a run without faults (499,471 states)
+     - a lane leaves the merge in a run without faults (189,614 states)
+   * - lane_seeded_4
+     - the stall timer starts whenever no lane in the merge has a word, without a discarded frame marker
+     - stall timer expires in a run without a marker fault or stopped lane (55,171 states)
+   * - lane_seeded_no_stall_timer
+     - run lane_reset_stop without the stall timer
+     - no frame marker leaves the merge (2,819,940 states)
    * - bank_seeded_1
      - distance 3 forwarded from writeback1_q
-     - add stage takes an undefined word (814 states)
+     - add stage takes an undefined word (22,744 states)
    * - bank_seeded_2
      - the oldest match wins the forward select
-     - add stage sees a word that differs from the reference (1,232 states)
+     - add stage sees a word that differs from the reference (1,069 states)
    * - bank_seeded_3
      - no forwarding at distance 3
-     - add stage takes an undefined word (1,490 states)
+     - add stage takes an undefined word (3,204 states)
 
 Running the models
 ------------------
 
 ``make model`` generates C with rumur (four threads, deadlock check for states without successor), compiles it
-with ``cc -O2 -mcx16 ... -lpthread`` and runs it, all in ``build/model/``. A run fails on an error trace, on a
-crash or a missing summary, and when it takes longer than 300 s. Each run's log, with any counterexample trace,
-is ``build/model/NAME.log``. ``MODEL_RULES`` selects the lane model's rules: ``specified`` (the default, as the
-specification and the RTL have them), ``original`` (before the three changes above) or one of ``no_photon_rule``,
-``no_held_timer`` and ``no_drop_count``, and every set but the first fails. ``MODEL_THREADS`` and
-``MODEL_TIME_LIMIT`` set the thread count and the limit. The models are not part of CI.
+with ``cc -O2 -mcx16 ... -lpthread`` and runs it, all in ``build/model/``. The runs are lane_messages,
+lane_reset_stop and bank_pipeline. A run fails on an error trace, on a crash or a missing summary, and when it
+takes longer than 900 s, a limit set by lane_reset_stop. Each run's log, with any counterexample trace, is
+``build/model/NAME.log``. ``MODEL_RULES`` selects the rules of both lane runs: ``specified`` (the default, as the
+specification of release 1.1 has them), ``original`` (before the four changes above) or one of
+``no_photon_rule``, ``no_held_timer``, ``no_drop_count`` and ``no_stall_timer``, and every set but the first
+fails. ``MODEL_THREADS`` and ``MODEL_TIME_LIMIT`` set the thread count and the limit. The models are not part of
+CI.

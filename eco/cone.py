@@ -276,29 +276,44 @@ def comparison_module(netlist, module, prefix, candidates, outputs, extra=()):
     return "\n".join(lines) + "\n"
 
 
-def functional_changes(old, new, pairs, outputs, liberty, folder):
-    """The pairs (label, old net, new net) whose functions differ, by a SAT proof of each one with yosys."""
-    candidates = [label for label, _, _ in pairs]
+def run_yosys(folder, name, liberty, commands):
+    script = [f"read_liberty -ignore_miss_func {path}" for path in liberty[:1]]
+    script += [f"read_liberty -lib {path}" for path in liberty[1:]]
+    script += [f"read_verilog {folder}/{name}_old.v", f"read_verilog {folder}/{name}_new.v", "hierarchy -check",
+               "flatten gold gate"] + commands
+    with open(f"{folder}/{name}.ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", f"{folder}/{name}.log", f"{folder}/{name}.ys"],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys comparison failed, see {folder}/{name}.log")
+    return open(f"{folder}/{name}.log").read()
+
+
+def write_pair(old, new, pairs, outputs, folder, name):
     old_candidates = [(label, old_net) for label, old_net, _ in pairs]
     new_candidates = [(label, new_net) for label, _, new_net in pairs]
     ports = comparison_module(old, None, "a", old_candidates, outputs) | \
         comparison_module(new, None, "b", new_candidates, outputs)
     inputs = {port for port in ports if port[0] == "input"}
-    with open(f"{folder}/compare_old.v", "w") as handle:
+    with open(f"{folder}/{name}_old.v", "w") as handle:
         handle.write(comparison_module(old, "gold", "a", old_candidates, outputs, inputs))
-    with open(f"{folder}/compare_new.v", "w") as handle:
+    with open(f"{folder}/{name}_new.v", "w") as handle:
         handle.write(comparison_module(new, "gate", "b", new_candidates, outputs, inputs))
-    script = [f"read_liberty -ignore_miss_func {path}" for path in liberty[:1]]
-    script += [f"read_liberty -lib {path}" for path in liberty[1:]]
-    script += [f"read_verilog {folder}/compare_old.v", f"read_verilog {folder}/compare_new.v",
-               "hierarchy -check", "flatten gold gate", "equiv_make gold gate equiv", "hierarchy -top equiv",
-               "equiv_simple", f"tee -o {folder}/compare_status.txt equiv_status"]
-    with open(f"{folder}/compare.ys", "w") as handle:
-        handle.write("\n".join(script) + "\n")
-    result = subprocess.run(["yosys", "-q", "-l", f"{folder}/compare.log", f"{folder}/compare.ys"],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"yosys comparison failed, see {folder}/compare.log")
+
+
+def functional_changes(old, new, pairs, outputs, liberty, folder):
+    """The pairs (label, old net, new net) whose functions differ, proved with yosys.
+
+    equiv_simple proves each point with the other points taken as equal, so a point can pass only because a
+    point in its cone was assumed. The points that it passes are therefore proved again together, by one
+    miter with no assumption. A counterexample moves the points that it tells apart to the changed ones,
+    and the rest are tried again until the miter holds.
+    """
+    candidates = [label for label, _, _ in pairs]
+    write_pair(old, new, pairs, outputs, folder, "compare")
+    run_yosys(folder, "compare", liberty, ["equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_simple",
+                                           f"tee -o {folder}/compare_status.txt equiv_status"])
     status = open(f"{folder}/compare_status.txt").read()
     match = re.search(r"Found (\d+) \$equiv cells in equiv", status)
     if not match or int(match.group(1)) < len(candidates):
@@ -306,8 +321,29 @@ def functional_changes(old, new, pairs, outputs, liberty, folder):
     unproven = set(re.findall(r"Unproven \$equiv \S+ \\s:(\S+)_gold ", status))
     if len(unproven) != len(re.findall(r"Unproven \$equiv", status)):
         fail("unparsed line in the comparison's status")
-    proven = int(re.search(r"Of those cells (\d+) are proven", status).group(1)) if "are proven" in status else None
-    return sorted(unproven), proven
+
+    for round_number in range(64):
+        passed = [pair for pair in pairs if pair[0] not in unproven]
+        if not passed:
+            break
+        write_pair(old, new, passed, outputs, folder, "confirm")
+        log = run_yosys(folder, "confirm", liberty, [
+            "miter -equiv -flatten -make_outputs gold gate miter", "hierarchy -top miter",
+            "sat -prove trigger 0 -show-outputs miter"])
+        if "SAT proof finished - no model found: SUCCESS!" in log:
+            break
+        if "SAT proof finished - model found: FAIL!" not in log:
+            fail(f"no verdict in {folder}/confirm.log")
+        values = {}
+        for side, label, value in re.findall(r"^\s*\\(gold|gate)_s:(\S+)\s+\S+\s+\S+\s+([01x])\s*$", log, re.M):
+            values.setdefault(label, {})[side] = value
+        told_apart = {label for label, sides in values.items() if sides.get("gold") != sides.get("gate")}
+        if not told_apart:
+            fail(f"counterexample in {folder}/confirm.log tells no point apart")
+        unproven |= told_apart
+    else:
+        fail("points still told apart after 64 rounds")
+    return sorted(unproven), len(candidates) - len(unproven)
 
 
 def main():

@@ -10,7 +10,7 @@ package require json
 set report_dir $::env(BUILD_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set channel [open $::env(PATCH)]
 set patch [json::json2dict [read $channel]]
 close $channel
@@ -131,6 +131,41 @@ foreach register [dict get $patch registers] {
   connect_pin $inst Q [patch_net [dict get $register connections Q]]
   dict set clock_reference [$inst getName] $reference
 }
+
+# Load isolation
+# The patch reuses nets of the start database that compute what it needs, and some of them would get up to
+# nine new loads. On the lanes' pop paths that slowed small drivers by up to 1.2 ns (setup -0.775 ns at the
+# slow corner in the flow's final report). Every reused net with two or more new loads therefore drives them
+# through one buffer of its own, so the driver sees a single new input.
+set patch_loads {}
+foreach inst $::new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [string match eco_net.* [$net getName]]} {
+      continue
+    }
+    dict lappend patch_loads [$net getName] $iterm
+  }
+}
+set isolated 0
+dict for {name iterms} $patch_loads {
+  if {[llength $iterms] < 2} {
+    continue
+  }
+  incr isolated
+  set net [$block findNet $name]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_isolate_$isolated]
+  set branch [odb::dbNet_create $block eco_net.isolate_$isolated]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  lappend ::new_cells $buffer
+  touch $branch
+}
+utl::report "ECO: $isolated reused nets drive their new loads through a buffer"
 
 # Changed inputs of registers and macros
 set rewired 0
@@ -317,6 +352,23 @@ foreach inst $new_registers {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 set chains [scan_insert $new_registers $clock_reference $::env(START_SCAN_REPORT) $report_dir/scan_chains.rpt]
 
+# Detailed routing, then diodes for what the global estimate missed, up to three rounds. The fill comes
+# out first each round, as the diodes need free sites.
+proc route_with_antennas {} {
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set round 0
+  while {[check_antennas -report_file $::report_dir/antenna.rpt] && $round < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    incr round
+  }
+}
+
 # Incremental routing
 foreach name [dict keys $::touched] {
   set net [$block findNet $name]
@@ -327,57 +379,72 @@ foreach name [dict keys $::touched] {
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 write_db $report_dir/eco_placed.odb
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Antennas after routing
-set round 0
-while {[check_antennas -report_file $report_dir/antenna.rpt] && $round < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
+route_with_antennas
 
 # Timing repair on the patch
 # The extracted timing of the routed patch, as the frozen flow's hold ECO takes it: setup fixes and
-# delay cells on the pins under the margins, with every other cell locked.
+# delay cells on the pins under the margins. The ECO's timing scripts are more cautious than sign-off, and
+# release 1.0 passed sign-off with some pins under their hold margin, so a delay cell that the patch did not
+# make necessary (on a pin whose cell and driver are both away from the patch's nets) is taken out again.
 remove_fillers
 global_route -start_incremental
-if {[hold_eco $report_dir/eco_routed.odb 0.05] > 0} {
-  foreach inst [$block getInsts] {
-    if {![string match hold_eco_* [$inst getName]] && [$inst getName] ni $::eco_resized
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+set repairs [hold_eco $report_dir/eco_routed.odb 0.05]
+set related {}
+foreach name [dict keys $::touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      dict set related [[$iterm getInst] getName] 1
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-  set round 0
-  while {[check_antennas -report_file $report_dir/antenna.rpt] && $round < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-    incr round
-  }
-} else {
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
 }
+set undone 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] || ![string match hold_eco_* $name]
+      || [string match hold_eco_setup_* $name]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set driver [$input getFirstOutput]
+  set near [expr {$driver ne "NULL" && [dict exists $related [[$driver getInst] getName]]}]
+  foreach iterm [$output getITerms] {
+    if {[dict exists $related [[$iterm getInst] getName]]} {
+      set near 1
+    }
+  }
+  if {$near} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  touch $input
+  incr undone
+}
+utl::report "ECO: $undone delay cells away from the patch taken out again, [expr {$repairs - $undone}] repairs kept"
+
+# Only the repair cells are legalized
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getName] ni $::eco_resized
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+route_with_antennas
 
 # What the patch changed
 set added 0

@@ -16,14 +16,30 @@ gds = "$build/final.gds"
 
 # Release 1.0's routed database is the start. Its outline, pins, pin order, clock trees and placement
 # are kept: the new gates and registers, the core reset buffer and the repair cells go into free sites
-# with every start cell locked. The exceptions are the cells that the patch removes (the old cones of the
-# changed registers, which drive nothing once the registers take their new inputs, and their antenna
-# diodes) and the ten new registers, which join the core clock tree as sinks of existing leaves.
+# with every start cell locked.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "swept cells are the old cones of the changed registers; the new registers are sinks added to existing core clock leaves"
-except = []
+reason = "the removed cells are the old cones of the changed registers, which drive nothing once the registers take the patch's inputs (eco/patch.tcl, section Dead logic); the added sinks are the new registers of the stall timer, the frame compares and merge_recovered on existing core clock leaves"
+except = [
+  # new registers, sinks of existing core clock leaves
+  "merge.frame_ahead*", "merge.stall_timer*", "merge.stall_recovered*", "registers.merge_recovered*",
+  # dead cells swept from the old cones of the changed registers (build/merbabu_pcc_eco/eco_changes.rpt)
+  "_37128_",
+  "_37141_",
+  "_37170_",
+  "_37174_",
+  "_37290_",
+  "_37321_",
+  "_37322_",
+  "wire7812",
+  "_56565_",
+  "_56566_",
+  "_56567_",
+  "_56568_",
+  "_56569_",
+  "wire5831"
+]
 
 [[goal]]
 figure = "cells_moved"

@@ -15,34 +15,53 @@ const
   -- The gap covers the wait timeout, the readout and the skew, as the 10 us gap does
   GAP_SLOTS : 10;
   FRAME_SLOTS : 5 + GAP_SLOTS;
-  FRAMES : 3;
-  SHOTS : 3;
+  -- Four frame numbers, so that a marker two frames old is behind next_frame and
+  -- not ahead of it. Shot numbers share the modulus, because the two shots of
+  -- every frame must count on without a jump when the source pattern repeats.
+  FRAMES : 4;
+  SHOTS : FRAMES;
   CYCLE_SLOTS : FRAMES * FRAME_SLOTS;
   CYCLE_TIME : CYCLE_SLOTS * SLOT_CYCLES;
   PHOTONS_PER_FRAME : 2;
 
   -- Skew plus two words, as at full size
   MARKER_WAIT : SKEW_CYCLES + 2 * SLOT_CYCLES;
+  STALL_WAIT : MARKER_WAIT;
   READOUT_CYCLES : 6;
   SWEEP_CYCLES : 3;
 
-  -- One reset, marker fault, stopped lane or readout stall after power-up
+  -- Events after power-up, with at most RESET_BUDGET lane resets and STOP_BUDGET
+  -- stopped lanes among them. Marker faults, core resets and readout stalls
+  -- happen only where set to 1.
   EVENT_BUDGET : 1;
+  RESET_BUDGET : 1;
+  STOP_BUDGET : 1;
+  MARKER_FAULTS : 1;
+  CORE_RESETS : 1;
+  READOUT_STALLS : 1;
 
   -- Checker bounds: frame markers that an eligible lane may miss (one more
-  -- after a fault), source frames without a frame marker, stall length in cycles
+  -- after a fault), source frames without a frame marker, stall length in cycles.
+  -- A lane reset past next_frame and the marker after it sees only markers
+  -- behind next_frame until next_frame comes round, so a restart can take
+  -- close to FRAMES source frames.
   OUT_FRAMES_MAX : 2;
-  QUIET_FRAMES_MAX : 3;
+  QUIET_FRAMES_MAX : FRAMES;
   STALL_MAX : 48;
 
   -- Rule changes found with this model, 1 applies the change as the specification
-  -- and the RTL have it, 0 leaves the rule as it was before
+  -- has it, 0 leaves the rule as it was before. The RTL of release 1.0 has every
+  -- change but the stall timer. Without RULE_STALL_MARKER_AHEAD the stall timer
+  -- starts on any discarded marker other than next_frame and last_frame.
   RULE_PHOTON_BEFORE_SHOT : 1;
   RULE_DROP_COUNT : 1;
   RULE_HELD_MARKER_TIMER : 1;
+  RULE_STALL_TIMER : 1;
+  RULE_STALL_MARKER_AHEAD : 1;
 
   -- Seeded faults: 1 no rejoin on last_frame, 2 rejoin on last_frame without
-  -- rejoin_open, 3 wait timer one cycle shorter than the skew
+  -- rejoin_open, 3 wait timer one cycle shorter than the skew, 4 stall timer
+  -- started by an empty merge alone
   SEEDED_BUG : 0;
 
 type
@@ -51,9 +70,9 @@ type
   entry_t : 0..DEPTH-1;
   slot_t : 0..CYCLE_SLOTS-1;
   time_t : 0..CYCLE_TIME-1;
-  number_t : 0..2;
+  number_t : 0..FRAMES-1;
   kind_t : enum { IDLE, PHOTON, SHOT, FRAME };
-  fault_t : enum { NO_FAULT, LOSE, CORRUPT_1, CORRUPT_2 };
+  fault_t : enum { NO_FAULT, LOSE, CORRUPT_1, CORRUPT_2, CORRUPT_3 };
   phase_t : enum { START, RUN };
   sync_t : 0..2;
   timer_t : 0..MARKER_WAIT;
@@ -135,13 +154,17 @@ var
   next_frame : number_t;
   last_frame : number_t;
   rejoin_open : boolean;
+  stall_timer : 1..STALL_WAIT;
+  merge_recovered : boolean;
   round_robin : lane_t;
   context_last : boolean;
   readout_left : 0..READOUT_CYCLES;
 
   -- Checker state, not hardware
   events : 0..EVENT_BUDGET;
+  lane_resets : 0..RESET_BUDGET;
   fault_seen : boolean;
+  lane_fault_seen : boolean;
   stalling : boolean;
   stall_cycles : 1..STALL_MAX;
   current_shot : slot_t;
@@ -212,6 +235,19 @@ begin
   return word.kind = SHOT | word.kind = FRAME;
 end;
 
+function stopped_lanes() : 0..LANES;
+var
+  count : 0..LANES;
+begin
+  count := 0;
+  for i : lane_t do
+    if lanes[i].stopped then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function lane_in_reset(i : lane_t) : boolean;
 begin
   return lanes[i].reset_sync > 0 | lanes[i].core_reset_sync > 0;
@@ -268,6 +304,7 @@ begin
   undefine next_frame;
   undefine last_frame;
   rejoin_open := false;
+  undefine stall_timer;
   for i : lane_t do
     core[i].in_merge := false;
     core[i].frame_left := false;
@@ -305,6 +342,7 @@ begin
   round_robin := 0;
   context_last := true;
   readout_left := 0;
+  merge_recovered := false;
   quiet_frames := 0;
   stalling := false;
   undefine stall_cycles;
@@ -347,8 +385,9 @@ begin
   elsif fault != NO_FAULT then
     word.faulted := true;
     switch fault
-      case CORRUPT_1: word.number := (word.number + 1) % 3;
-      case CORRUPT_2: word.number := (word.number + 2) % 3;
+      case CORRUPT_1: word.number := (word.number + 1) % FRAMES;
+      case CORRUPT_2: word.number := (word.number + 2) % FRAMES;
+      case CORRUPT_3: word.number := (word.number + 3) % FRAMES;
     end;
   end;
   lanes[i].position := (lanes[i].position + 1) % CYCLE_SLOTS;
@@ -470,6 +509,9 @@ var
   record_drop : array [lane_t] of boolean;
   members : 0..LANES;
   any_member : boolean;
+  merge_word : boolean;
+  marker_passed : boolean;
+  recovery : boolean;
   settled : boolean;
   context : boolean;
   waiting : boolean;
@@ -489,6 +531,7 @@ var
   old_next_frame : number_t;
   old_last_frame : number_t;
   old_rejoin_open : boolean;
+  distance : number_t;
   was_running : boolean;
 begin
   -- Registered state as it was before this edge
@@ -499,6 +542,7 @@ begin
 
   -- Lane view
   any_member := false;
+  merge_word := false;
   settled := !context_last;
   for i : lane_t do
     eligible[i] := !core[i].clear_acknowledge;
@@ -535,10 +579,13 @@ begin
       end;
     end;
     fresh[i] := has_head[i] & core[i].head_valid_last & !core[i].popped_last;
+    merge_word := merge_word | member[i] & has_head[i];
   end;
   context := false;
   frame_pop := false;
   start_pop := false;
+  marker_passed := false;
+  recovery := false;
 
   if phase = START then
     -- Discard up to the first frame marker and hold it
@@ -623,6 +670,18 @@ begin
 
   elsif readout_left > 0 then
     undefine timer;
+
+  elsif !isundefined(stall_timer) & stall_timer = STALL_WAIT & !merge_word then
+    -- Stall timeout: every lane in the merge leaves without a pop
+    for i : lane_t do
+      if member[i] then
+        leave[i] := true;
+      end;
+    end;
+    recovery := true;
+    merge_recovered := true;
+    undefine timer;
+    context := true;
 
   else
     waiting := false;
@@ -847,9 +906,28 @@ begin
             check[i].frame := (frame_of(head[i].slot) + 1) % FRAMES;
             context := true;
           end;
+          distance := (head[i].number + FRAMES - old_next_frame) % FRAMES;
+          if RULE_STALL_MARKER_AHEAD = 1 then
+            if distance >= 1 & distance <= FRAMES / 2 - 1 then
+              marker_passed := true;
+            end;
+          elsif !isundefined(old_last_frame) & head[i].number != old_last_frame then
+            marker_passed := true;
+          end;
         end;
       end;
     end;
+  end;
+
+  -- Stall timer, started only by a frame marker that passes an empty merge
+  if RULE_STALL_TIMER = 0 | !was_running | !any_member | readout_left > 0 | merge_word | recovery then
+    undefine stall_timer;
+  elsif !isundefined(stall_timer) then
+    if stall_timer < STALL_WAIT then
+      stall_timer := stall_timer + 1;
+    end;
+  elsif marker_passed | SEEDED_BUG = 4 then
+    stall_timer := 1;
   end;
 
   -- A marker fault on the only lane in the merge cannot be seen by the merge
@@ -868,7 +946,7 @@ begin
   -- Lanes that leave, and lanes masked by their clear handshake
   for i : lane_t do
     if leave[i] then
-      if !fault_seen then
+      if !fault_seen & !recovery then
         error "a lane leaves the merge in a run without marker faults or stalls";
       end;
       core[i].in_merge := false;
@@ -1073,12 +1151,12 @@ ruleset edge0 : boolean; edge1 : boolean; fault_lane : lane_t; fault : fault_t; 
     & (lag(0) = SKEW_CYCLES -> edge0) & (lag(1) = SKEW_CYCLES -> edge1)
     & (fault = NO_FAULT -> fault_lane = 0)
     & (fault != NO_FAULT ->
-         events < EVENT_BUDGET
+         MARKER_FAULTS = 1 & events < EVENT_BUDGET
          & (fault_lane = 0 -> edge0) & (fault_lane = 1 -> edge1)
          & !lanes[fault_lane].stopped & !lanes[fault_lane].clear_request
          & marker_next(fault_lane))
     & (stall -> core_reset_sync = 0 & readout_left = 1
-                & (stalling & stall_cycles < STALL_MAX | !stalling & events < EVENT_BUDGET))
+                & (stalling & stall_cycles < STALL_MAX | !stalling & READOUT_STALLS = 1 & events < EVENT_BUDGET))
     & (!powered -> source_time < FRAME_SLOTS * SLOT_CYCLES - 1)
   ==>
   begin
@@ -1086,6 +1164,9 @@ ruleset edge0 : boolean; edge1 : boolean; fault_lane : lane_t; fault : fault_t; 
     if fault != NO_FAULT | stall & !stalling then
       events := events + 1;
       fault_seen := true;
+    end;
+    if fault != NO_FAULT then
+      lane_fault_seen := true;
     end;
 
     if core_reset_sync = 0 then
@@ -1126,7 +1207,7 @@ end;
 -- Resets and faults between cycles
 
 rule "core reset asserted"
-  powered & !core_reset_pin & events < EVENT_BUDGET
+  powered & !core_reset_pin & CORE_RESETS = 1 & events < EVENT_BUDGET
 ==>
 begin
   events := events + 1;
@@ -1144,10 +1225,15 @@ end;
 
 ruleset i : lane_t do
   rule "lane reset asserted"
-    powered & !lanes[i].reset_pin & events < EVENT_BUDGET
+    powered & !lanes[i].reset_pin & events < EVENT_BUDGET & lane_resets < RESET_BUDGET
   ==>
   begin
     events := events + 1;
+    -- Counted only where RESET_BUDGET is below EVENT_BUDGET, because the count
+    -- would otherwise split states that differ in nothing else
+    if RESET_BUDGET < EVENT_BUDGET then
+      lane_resets := lane_resets + 1;
+    end;
     progress := false;
     lane_reset_assert(i);
   end;
@@ -1161,11 +1247,12 @@ ruleset i : lane_t do
   end;
 
   rule "lane stops"
-    powered & !lanes[i].stopped & events < EVENT_BUDGET
+    powered & !lanes[i].stopped & events < EVENT_BUDGET & stopped_lanes() < STOP_BUDGET
   ==>
   begin
     events := events + 1;
     fault_seen := true;
+    lane_fault_seen := true;
     progress := false;
     lanes[i].stopped := true;
   end;
@@ -1201,7 +1288,9 @@ begin
     core[i].in_merge := false;
   end;
   events := 0;
+  lane_resets := 0;
   fault_seen := false;
+  lane_fault_seen := false;
   progress := false;
   powered := false;
   core_reset_assert();
@@ -1209,3 +1298,7 @@ begin
 end;
 
 
+-- Pauses between frames and readout holds, however long, must never let the
+-- stall timer expire while every lane sends its markers
+invariant "stall timer expires in a run without a marker fault or stopped lane"
+  merge_recovered -> lane_fault_seen;

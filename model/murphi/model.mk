@@ -3,27 +3,37 @@
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
-MODEL_TIME_LIMIT ?= 300
 
-# specified: the merge and handshake rules as the specification and the RTL have them
-# original: the merge rules before the three changes that the lane model found (fails)
-# no_photon_rule, no_held_timer, no_drop_count: specified with one of the three changes left out (each fails)
+# Run lane_reset_stop alone takes about 600 s with four threads on a loaded machine
+MODEL_TIME_LIMIT ?= 900
+
+# specified: the merge and handshake rules of the specification, release 1.1
+# original: the merge rules before the changes that the lane model found (fails)
+# no_photon_rule, no_held_timer, no_drop_count, no_stall_timer: specified with one change left out (each fails)
 MODEL_RULES ?= specified
-MODEL_RULE_CHANGES := RULE_PHOTON_BEFORE_SHOT=1 RULE_DROP_COUNT=1 RULE_HELD_MARKER_TIMER=1
+MODEL_RULE_CHANGES := RULE_PHOTON_BEFORE_SHOT=1 RULE_DROP_COUNT=1 RULE_HELD_MARKER_TIMER=1 RULE_STALL_TIMER=1 \
+  RULE_STALL_MARKER_AHEAD=1
 
 ifeq ($(MODEL_RULES),specified)
 MODEL_LANE_SETTINGS := $(MODEL_RULE_CHANGES)
 else ifeq ($(MODEL_RULES),original)
-MODEL_LANE_SETTINGS := RULE_PHOTON_BEFORE_SHOT=0 RULE_DROP_COUNT=0 RULE_HELD_MARKER_TIMER=0
+MODEL_LANE_SETTINGS := RULE_PHOTON_BEFORE_SHOT=0 RULE_DROP_COUNT=0 RULE_HELD_MARKER_TIMER=0 RULE_STALL_TIMER=0 \
+  RULE_STALL_MARKER_AHEAD=0
 else ifeq ($(MODEL_RULES),no_photon_rule)
-MODEL_LANE_SETTINGS := RULE_PHOTON_BEFORE_SHOT=0 RULE_DROP_COUNT=1 RULE_HELD_MARKER_TIMER=1
+MODEL_LANE_SETTINGS := $(patsubst RULE_PHOTON_BEFORE_SHOT=1,RULE_PHOTON_BEFORE_SHOT=0,$(MODEL_RULE_CHANGES))
 else ifeq ($(MODEL_RULES),no_held_timer)
-MODEL_LANE_SETTINGS := RULE_PHOTON_BEFORE_SHOT=1 RULE_DROP_COUNT=1 RULE_HELD_MARKER_TIMER=0
+MODEL_LANE_SETTINGS := $(patsubst RULE_HELD_MARKER_TIMER=1,RULE_HELD_MARKER_TIMER=0,$(MODEL_RULE_CHANGES))
 else ifeq ($(MODEL_RULES),no_drop_count)
-MODEL_LANE_SETTINGS := RULE_PHOTON_BEFORE_SHOT=1 RULE_DROP_COUNT=0 RULE_HELD_MARKER_TIMER=1
+MODEL_LANE_SETTINGS := $(patsubst RULE_DROP_COUNT=1,RULE_DROP_COUNT=0,$(MODEL_RULE_CHANGES))
+else ifeq ($(MODEL_RULES),no_stall_timer)
+MODEL_LANE_SETTINGS := $(patsubst RULE_STALL_TIMER=1,RULE_STALL_TIMER=0,$(MODEL_RULE_CHANGES))
 else
-$(error MODEL_RULES must be specified, original, no_photon_rule, no_held_timer or no_drop_count)
+$(error MODEL_RULES must be specified, original, no_photon_rule, no_held_timer, no_drop_count or no_stall_timer)
 endif
+
+# lane_reset_stop: one lane reset and one stopped lane, in either order, and no
+# other event, which holds the hang that the stall timer ends
+MODEL_RESET_STOP_EVENTS := EVENT_BUDGET=2 RESET_BUDGET=1 STOP_BUDGET=1 MARKER_FAULTS=0 CORE_RESETS=0 READOUT_STALLS=0
 
 # Build and run one model variant: $(1) name, $(2) source, $(3) constant settings.
 # The run's exit status goes to $(1).status, 124 meaning over the time limit.
@@ -74,10 +84,12 @@ model-tools:
 
 model: model-run
 	$(call model_expect_pass,lane_messages)
+	$(call model_expect_pass,lane_reset_stop)
 	$(call model_expect_pass,bank_pipeline)
 
 model-run: model-tools
 	$(call model_run,lane_messages,$(MODEL_SOURCE)/lane_messages.m,$(MODEL_LANE_SETTINGS))
+	$(call model_run,lane_reset_stop,$(MODEL_SOURCE)/lane_messages.m,$(MODEL_LANE_SETTINGS) $(MODEL_RESET_STOP_EVENTS))
 	$(call model_run,bank_pipeline,$(MODEL_SOURCE)/bank_pipeline.m,)
 
 # Every seeded fault runs on the specified rules, so that only the fault can fail
@@ -85,12 +97,16 @@ model-seeded: model-tools
 	$(call model_run,lane_seeded_1,$(MODEL_SOURCE)/lane_messages.m,$(MODEL_RULE_CHANGES) SEEDED_BUG=1)
 	$(call model_run,lane_seeded_2,$(MODEL_SOURCE)/lane_messages.m,$(MODEL_RULE_CHANGES) SEEDED_BUG=2)
 	$(call model_run,lane_seeded_3,$(MODEL_SOURCE)/lane_messages.m,$(MODEL_RULE_CHANGES) SEEDED_BUG=3)
+	$(call model_run,lane_seeded_4,$(MODEL_SOURCE)/lane_messages.m,$(MODEL_RULE_CHANGES) SEEDED_BUG=4)
+	$(call model_run,lane_seeded_no_stall_timer,$(MODEL_SOURCE)/lane_messages.m,$(patsubst RULE_STALL_TIMER=1,RULE_STALL_TIMER=0,$(MODEL_RULE_CHANGES)) $(MODEL_RESET_STOP_EVENTS))
 	$(call model_run,bank_seeded_1,$(MODEL_SOURCE)/bank_pipeline.m,SEEDED_BUG=1)
 	$(call model_run,bank_seeded_2,$(MODEL_SOURCE)/bank_pipeline.m,SEEDED_BUG=2)
 	$(call model_run,bank_seeded_3,$(MODEL_SOURCE)/bank_pipeline.m,SEEDED_BUG=3)
 	$(call model_expect_error,lane_seeded_1)
 	$(call model_expect_error,lane_seeded_2)
 	$(call model_expect_error,lane_seeded_3)
+	$(call model_expect_error,lane_seeded_4)
+	$(call model_expect_error,lane_seeded_no_stall_timer)
 	$(call model_expect_error,bank_seeded_1)
 	$(call model_expect_error,bank_seeded_2)
 	$(call model_expect_error,bank_seeded_3)
