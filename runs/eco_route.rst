@@ -1,0 +1,72 @@
+Release 1.1: the patch on release 1.0's routed database
+=======================================================
+
+``make eco`` applies ``eco/merge_recovery.patch`` to a copy of the sources, synthesizes the copy with the flow's
+synthesis script, lists the changed registers by comparing the two syntheses (``eco/cone.py``), and takes their
+cones into release 1.0's final database (``eco/patch.tcl``): new gates and registers in free sites with every
+start cell locked, the core reset buffer at its pin, clock leaves and scan stitching for the new registers,
+incremental routing, the flow's timing ECO on the extracted patch, antennas and fill. The flow's final stage
+and GDS script then write the ECO's database. Every run below used 10 threads on the start database rebuilt
+from commit 5a06675 (the frozen flow and RTL of 4a9c829).
+
+Register comparison
+-------------------
+
+Synthesis maps unchanged logic differently where the timing of the new logic moved, so the structural
+comparison found 2,045 register and macro inputs whose cones differ. A proof of each one left 52 that really
+changed: the D inputs of ``merge.in_merge[3:0]``, ``merge.left_merge_set[3:0]``, ``merge.context_q`` and
+``registers.read_data[15]``, and the inputs of the 14 new registers (``merge.stall_timer[7:0]``,
+``merge.frame_ahead[3:0]``, ``merge.stall_recovered``, ``registers.merge_recovered``). No register of a lane unit
+is on the list. Thirteen registers that synthesis merged under another name in the new run were matched back to
+their old names by their inputs.
+
+The new synthesis's cones of those inputs held 702 gates down to nets of the start database with the same
+structure. Random simulation of both netlists, with the same values on every register, macro and port, found
+294 nets of the start database that compute what a net of the new cones computes. Those proved equal are reused,
+which leaves 443 gates.
+
+Run eco-a: start cells moved
+----------------------------
+
+The first full run stopped at its own check: ``[ERROR FLW-0907] ECO: 10 cells of the start database moved``.
+The flow's timing ECO names its delay cells ``hold_eco_*``, and the legalization after it unlocked every cell of
+that name, release 1.0's too. The stage now locks every cell of the start database except those that the
+repair resized.
+
+Run so-eco-a: equivalence on eco-a's routed checkpoint
+------------------------------------------------------
+
+``signoff run --only frozen,equiv,structure,crossings`` on eco-a's routed checkpoint:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 144 s
+           fail registers: 9 of 8340 registers' next states differ from the synthesised netlist:
+           merge.context_q, merge.in_merge[0], ...
+
+The counterexample had ``merge.stall_timer`` at 149, the expiry. The reused nets had been proved by yosys's
+``equiv_simple``, which proves each point with the other points taken as equal, so a point can pass only
+because an unproven point in its cone was assumed. ``eco/cone.py`` now proves what ``equiv_simple`` passes
+again, all together, with one miter and no assumption, and moves every point that a counterexample tells apart
+to the changed ones. Four reused nets went, and the patch grew from 437 to 443 gates. The same run showed
+``frozen`` failing only on the 14 removed cells and the 14 new clock sinks, which the configuration now names.
+
+Run eco-b: setup missed on the lanes' pop paths
+-----------------------------------------------
+
+With the proofs sound, the run completed: 472 cells added, 14 removed, 4 resized, none moved, 747 nets routed
+again, no router or antenna violation. The flow's final report read setup -0.775 ns and TNS -124.5 ns at the
+slow corner. Every failing path ran from a lane's ``head_valid`` through the merge's pop logic to a lane's read
+registers, with a 1.48 ns stage at ``_37058_`` (``sg13g2_nand3b_1``): the patch reuses nets of the start
+database, and some of them got up to nine new loads. One buffer now takes the new loads of every reused net with
+two or more of them (113 nets).
+
+Run eco-c: isolation buffers placed with the patch
+--------------------------------------------------
+
+The flow's final report read setup -0.383 ns, TNS -25.0 ns, hold +0.042 ns; 583 cells added, 14 removed, 2
+resized, none moved, 861 nets routed again. The worst paths are the same pop paths, now with 0.82 ns at
+``_36979_`` (``sg13g2_nand3b_1``), whose isolation buffer had been placed at the mean of the patch's pins, 45 um
+away. The flow's timing ECO sized 2 cells and added 3 buffers in its one round. The next run places each
+isolation buffer at its net's driver, isolates a single new load more than 25 um from the driver as well, and
+runs the timing ECO up to twice. Run so-eco-c signs off eco-c's database as it is.

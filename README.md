@@ -12,10 +12,58 @@ register ring clock.
 The picture is the routed block of run clean-n (`make gds`, then `make picture-routed`); the placed design is in
 `doc/images/placement.png`.
 
-**The design is signed off.** `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout of commit 4a9c829
-(run clean-n) and ended in `SIGNOFF PASS merbabu_pcc: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, with every project check, report and simulation passing. Release 1.0 is commit 4a9c829 (tag
-`v1.0`); `runs/signoff_clean_n.rst` has the record of the sign-off and of the release run.
+**Release 1.0 is signed off; release 1.1 is not yet.** `make signoff SIGNOFF_FLAGS=--record` ran from a clean
+checkout of commit 4a9c829 (run clean-n) and ended in `SIGNOFF PASS merbabu_pcc: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, with every project check, report and simulation passing
+(`runs/signoff_clean_n.rst`). Release 1.1, an ECO on release 1.0's routed database, is described below with the
+state of its sign-off.
+
+| release | commit | what it is | sign-off |
+|---|---|---|---|
+| 1.0 | 4a9c829 | the frozen RTL (LANE_DEPTH 41) from synthesis to GDS | run clean-n: SIGNOFF PASS, 29 passed; run release-n (`--release`): SIGNOFF PASS, 30 passed |
+| 1.1 | RELEASE11 | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`) | ECOVERDICT |
+
+The tag `v1.0` is not in the repository; releases are named by commit.
+
+## Release 1.1
+
+Release 1.0 shipped with two defects, and the freeze was reopened for them alone (design review, section
+Release 1.1).
+
+- The merge hang of case M4: a lane whose reset ends just after the expected frame marker has passed, followed by
+  the only lane in the merge stopping, left the merge waiting for good. Release 1.1 adds a stall timer
+  (specification, section Stall timer). It starts only when a lane out of the merge discards a frame marker ahead
+  of next_frame while no lane in the merge has a word, and after 149 cycles the lanes in the merge leave and the
+  block starts up again on the lanes that still send. STATUS bit 15, merge_recovered, records it (interface
+  specification, section Registers). A silence of every lane and a readout stall of any length never start it.
+- `core_rst_n` loaded the chip's driver with 0.26 pF at the slow corner. A `sg13g2_buf_4` now sits at the pin
+  and drives the reset's long wire.
+
+Release 1.0's RTL, bench, constraints and stage scripts are unchanged, so `make gds` still builds release 1.0's
+database. `make eco` applies `eco/merge_recovery.patch` (RTL, bench and reference model) to a copy of the
+sources, synthesizes it with the flow's script, routes a trial on the start database (`eco/trial_route.tcl`, run
+eco-trial-a in `runs/eco_trial.rst`: the router reads the released database back and routes with no violation),
+lists the changed registers by comparing the two syntheses and stops if one is in a lane unit (`eco/cone.py`),
+and takes their cones into the released database (`eco/patch.tcl`). The outline, pins, macros, power grid, clock
+trees and the place of every start cell are kept; `signoff/merbabu_pcc_eco.toml` judges the result with the same
+locked limits and a `[frozen]` table. `runs/eco_route.rst` records the ECO's runs.
+
+ECOFIGURES
+
+Known misses of release 1.1:
+
+- Firmware that keeps release 1.0's watch on FRAME disables the lane that still sends after a recovery that
+  leaves one lane: three frames are not read out, so FRAME stands still for three frame periods. Bench run
+  lane_hang, which runs that watch against release 1.1 as the ECO asks, fails on it and stands in
+  `signoff/pending`. Holding the evidence marker would avoid the lost frame, but changes `pop` and the lane
+  units' registers, which the ECO must not change. The integration notes tell firmware to drop the watch or to
+  act only with no flag in STATUS.
+- The patch is PATCHPCT of the start database's 43,648 cells, above the 1% at which the ECO was to stop and
+  record why: 443 gates of new logic (the four 14-bit compares of frame numbers ahead of next_frame take about
+  half), 14 registers, and 113 buffers that isolate reused nets with two or more new loads, without which the
+  lanes' pop paths missed setup by 0.775 ns (run eco-b). No start cell moved.
+- The lane model's run with two readout stalls, which found the start rule's first form wrong, stopped at its
+  20-minute limit with no failure and is not complete (`doc/models.rst`).
 
 ## Targets
 
