@@ -133,6 +133,16 @@ foreach register [dict get $patch registers] {
 }
 
 # Load isolation
+# An isolation buffer goes next to the net's driver, so the driver sees only a short stub more.
+proc place_at_driver {buffer net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # The patch reuses nets of the start database that compute what it needs, and some of them would get up to
 # nine new loads. On the lanes' pop paths that slowed small drivers by up to 1.2 ns (setup -0.775 ns at the
 # slow corner in the flow's final report). Every reused net with two or more new loads therefore drives them
@@ -162,6 +172,7 @@ dict for {name iterms} $patch_loads {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
+  place_at_driver $buffer $net
   lappend ::new_cells $buffer
   touch $branch
 }
@@ -322,6 +333,39 @@ foreach inst $::new_cells {
   }
 }
 
+# Far single loads
+# A reused net with one new load far from its driver gets an isolation buffer too, as the wire to the
+# patch would load the driver like several gates.
+set far 0
+dict for {name iterms} $patch_loads {
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$iterm getInst] getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 25000} {
+    continue
+  }
+  incr far
+  incr isolated
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_isolate_$isolated]
+  set branch [odb::dbNet_create $block eco_net.isolate_$isolated]
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  place_at_driver $buffer $net
+  lappend ::new_cells $buffer
+  touch $branch
+}
+utl::report "ECO: $far reused nets with one new load over 25 um from the driver drive it through a buffer"
+
 # Legalization of the new cells only
 set new_names {}
 foreach inst $::new_cells {
@@ -383,68 +427,74 @@ route_with_antennas
 
 # Timing repair on the patch
 # The extracted timing of the routed patch, as the frozen flow's hold ECO takes it: setup fixes and
-# delay cells on the pins under the margins. The ECO's timing scripts are more cautious than sign-off, and
+# delay cells on the pins under the margins, in up to two rounds, since a setup fix can leave the path
+# still short once it is routed (run eco-b: -0.383 ns after one round). The ECO's timing scripts are more cautious than sign-off, and
 # release 1.0 passed sign-off with some pins under their hold margin, so a delay cell that the patch did not
 # make necessary (on a pin whose cell and driver are both away from the patch's nets) is taken out again.
-remove_fillers
-global_route -start_incremental
-set repairs [hold_eco $report_dir/eco_routed.odb 0.05]
-set related {}
-foreach name [dict keys $::touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      dict set related [[$iterm getInst] getName] 1
+for {set round 1} {$round <= 2} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  set repairs [hold_eco $report_dir/eco_routed_$round.odb 0.05]
+  set related {}
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        dict set related [[$iterm getInst] getName] 1
+      }
     }
   }
-}
-set undone 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] || ![string match hold_eco_* $name]
-      || [string match hold_eco_setup_* $name]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set driver [$input getFirstOutput]
-  set near [expr {$driver ne "NULL" && [dict exists $related [[$driver getInst] getName]]}]
-  foreach iterm [$output getITerms] {
-    if {[dict exists $related [[$iterm getInst] getName]]} {
-      set near 1
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] || ![string match hold_eco_* $name]
+        || [string match hold_eco_setup_* $name]} {
+      continue
     }
-  }
-  if {$near} {
-    continue
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set driver [$input getFirstOutput]
+    set near [expr {$driver ne "NULL" && [dict exists $related [[$driver getInst] getName]]}]
+    foreach iterm [$output getITerms] {
+      if {[dict exists $related [[$iterm getInst] getName]]} {
+        set near 1
+      }
     }
+    if {$near} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    touch $input
+    incr undone
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  touch $input
-  incr undone
-}
-utl::report "ECO: $undone delay cells away from the patch taken out again, [expr {$repairs - $undone}] repairs kept"
+  utl::report "ECO: $undone delay cells away from the patch taken out again, [expr {$repairs - $undone}] repairs kept"
 
-# Only the repair cells are legalized
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getName] ni $::eco_resized
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # Only the repair cells are legalized
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getName] ni $::eco_resized
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  route_with_antennas
+  if {$repairs - $undone == 0} {
+    break
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_route -end_incremental
-route_with_antennas
 
 # What the patch changed
 set added 0
