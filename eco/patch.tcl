@@ -420,6 +420,8 @@ foreach name [dict keys $::touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The patch's own nets, which decide below which repairs are the patch's
+set patch_touched $::touched
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 write_db $report_dir/eco_placed.odb
@@ -436,7 +438,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set repairs [hold_eco $report_dir/eco_routed_$round.odb 0.05]
   set related {}
-  foreach name [dict keys $::touched] {
+  foreach name [dict keys $patch_touched] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
