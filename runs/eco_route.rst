@@ -70,3 +70,15 @@ resized, none moved, 861 nets routed again. The worst paths are the same pop pat
 away. The flow's timing ECO sized 2 cells and added 3 buffers in its one round. The next run places each
 isolation buffer at its net's driver, isolates a single new load more than 25 um from the driver as well, and
 runs the timing ECO up to twice. Run so-eco-c signs off eco-c's database as it is.
+
+Run eco-d: isolation at the driver, two rounds of the timing ECO
+----------------------------------------------------------------
+
+203 reused nets were isolated (113 with two or more new loads, 90 with one new load over 25 um from its driver),
+and the timing ECO ran twice. The stage reached its last report (``ECO: added 711, removed 14, resized 5, moved
+0``, 965 nets routed again, no router or antenna violation) and then stopped on a garbled command, because the
+stage script was edited on disk while the run was in progress and OpenROAD reads the script as it goes. make
+deleted the unfinished database, so eco-d has no final database and was not signed off. Its second round kept 21
+delay cells on lane Gray synchronizers, because the first round's undo had marked their nets as the patch's; the
+stage now judges repairs by the patch's own nets only (commit 10a6c5b). Stage scripts must not be edited while
+a run reads them.

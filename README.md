@@ -21,7 +21,7 @@ state of its sign-off.
 | release | commit | what it is | sign-off |
 |---|---|---|---|
 | 1.0 | 4a9c829 | the frozen RTL (LANE_DEPTH 41) from synthesis to GDS | run clean-n: SIGNOFF PASS, 29 passed; run release-n (`--release`): SIGNOFF PASS, 30 passed |
-| 1.1 | RELEASE11 | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`) | ECOVERDICT |
+| 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`, scripts of commit 10a6c5b) | not signed off: run so-eco-c on run eco-c's database fails setup, fanout, one frozen placement item and bench run lane_hang (below) |
 
 The tag `v1.0` is not in the repository; releases are named by commit.
 
@@ -48,7 +48,25 @@ and takes their cones into the released database (`eco/patch.tcl`). The outline,
 trees and the place of every start cell are kept; `signoff/merbabu_pcc_eco.toml` judges the result with the same
 locked limits and a `[frozen]` table. `runs/eco_route.rst` records the ECO's runs.
 
-ECOFIGURES
+The latest complete ECO database is run eco-c's (scripts of commit 5a1c18a; `runs/eco_route.rst`). Its own
+count (`build/merbabu_pcc_eco/eco_changes.rpt`): 583 cells added (443 patch gates, 14 registers, 113 isolation
+buffers, the reset buffer, tie cells and the timing ECO's buffers), 14 removed (the old cones of the changed registers), 2
+resized, none moved, 861 nets routed again. Sign-off run so-eco-c (`signoff run signoff/merbabu_pcc_eco.toml
+-D build=... --record`) on that database:
+
+| check | result (run so-eco-c) |
+|---|---|
+| equiv (patched layout against the patched RTL's synthesis) | pass, 6 of 6 items, every register proved |
+| frozen: ports, pins, pin order, outline, clock tree | pass; the clock tree differs only by the 14 new registers, which the configuration names |
+| frozen: placement | fails on one cell: `rebuffer5381`, resized by the timing ECO and moved one row (995.04, 347.76 to 351.54 um) |
+| setup, functional mode, slow corner | -0.170 ns on 41 endpoints (TNS -3.23 ns), from a lane's `head_valid` through the merge's pop logic to the lanes' read registers; every other mode and corner passes |
+| hold, both modes, every corner | pass |
+| fanout (Liberty limit 8) | 29 pins over, worst `eco_isolate_112` (13 loads, the new registers' reset) and `_37036_` (9) |
+| LVS, routing, antenna, power, parasitics, corners, structure, size | pass |
+
+Run eco-d (buffers at the drivers, two rounds of the timing ECO) was meant to close setup but has no final
+database (`runs/eco_route.rst`). The fanout misses need the patch's own buffers split to eight loads and a
+fanout-aware isolation, which is the next run's change.
 
 Known misses of release 1.1:
 
@@ -58,14 +76,14 @@ Known misses of release 1.1:
   `signoff/pending`. Holding the evidence marker would avoid the lost frame, but changes `pop` and the lane
   units' registers, which the ECO must not change. The integration notes tell firmware to drop the watch or to
   act only with no flag in STATUS.
-- The patch is PATCHPCT of the start database's 43,648 cells, above the 1% at which the ECO was to stop and
-  record why: 443 gates of new logic (the four 14-bit compares of frame numbers ahead of next_frame take about
-  half), 14 registers, and 113 buffers that isolate reused nets with two or more new loads, without which the
-  lanes' pop paths missed setup by 0.775 ns (run eco-b). No start cell moved.
+- The patch is 1.3% of the start database's 43,648 cells in run eco-c (583 added) and 1.6% in run eco-d (711),
+  above the 1% at which the ECO was to stop and record why: 443 gates of new logic (the four 14-bit compares of
+  frame numbers ahead of next_frame take about half), 14 registers, and the buffers that isolate reused nets,
+  without which the lanes' pop paths missed setup by 0.775 ns (run eco-b). No unchanged start cell moved.
 - The lane model's run with two readout stalls, which found the start rule's first form wrong, stopped at its
   20-minute limit with no failure and is not complete (`doc/models.rst`).
 
-## Targets
+## Targets of release 1.0
 
 Figures are from run clean-n unless a row says otherwise: `make signoff SIGNOFF_FLAGS=--record THREADS=10` in a
 clean checkout of commit 4a9c829 with `build/` linked to an empty folder, which rebuilt the design from synthesis
@@ -117,20 +135,25 @@ Closed in run clean-n (records in `runs/clock_insertion.rst` and `runs/signoff_c
 - The lane model's open hang is shown at the ports by bench run lane_hang, with the firmware recovery in the
   integration notes.
 
-Open:
+Open in release 1.0, each fixed in release 1.1's RTL or layout but not yet signed off there:
 
-- The lane model's hang stays open in the RTL; firmware recovers by disabling the stopped lane.
+- The lane model's hang stays open in release 1.0's RTL; firmware recovers by disabling the stopped lane.
+- The core_rst_n pin carries 0.26 pF at the slow corner (no buffer at the pin; 0.2626 pF in release 1.0's
+  slow Liberty view); the chip's driver sees that load.
+
+Open in both:
+
 - The Liberty views take each output's earliest clock-to-output from its latest path, so a chip-level hold check
   on the block's outputs is optimistic by 9 to 85 ps (run handoff-n on release 1.0's layout); the integration
   notes give the margin to keep.
-- The core_rst_n pin carries 0.26 pF at the slow corner (no buffer at the pin); the chip's driver sees that
-  load.
-- CI passes on a clean clone with an empty HOME in 24 minutes at the default THREADS=8 on an otherwise idle
-  machine (run ci-q), a little above the 20-minute aim. The sign-off command's RTL groups (bench, coverage and
-  mutants, 24 minutes with 4 jobs, most of it Verilator builds) now run beside the flow (18 minutes with 4
-  threads), against 34 minutes in sequence at THREADS=4 under load (run ci-n).
+- CI ran in 24 minutes at the default THREADS=8 on an otherwise idle machine (run ci-q, release 1.0's RTL
+  groups). CI now runs release 1.1's lock, design, bench, coverage and mutants instead (`make ci-signoff` on
+  `signoff/merbabu_pcc_eco.toml`); no CI run of that form was timed this session.
+- Release 1.1's hand-off (`make handoff` on the ECO database, with the abstract's outline and pins compared to
+  release 1.0's and core_rst_n's pin capacitance in the views) was not run this session; release 1.0's views
+  were rebuilt (core_rst_n 0.2626 pF, lane_rst_n0 0.0064 pF at the slow corner).
 
-`signoff/pending` is empty.
+`signoff/pending` lists release 1.1's misses that run so-eco-c showed, each with its figure.
 
 ## Using it
 
@@ -141,7 +164,9 @@ Open:
 | `make cts route final gds` | clock trees, routing with the hold ECO, fill, the netlist and SPEF, and the GDS |
 | `make handoff RUN=name` | the views (LEF, Liberty per mode and corner, SDC parts), their check, the clock tree, Gray-bus and port timing reports, in `build/merbabu_pcc/handoff/` with a manifest |
 | `make doc-reports RUN=name` | the committed summaries in `doc/reports/` from a build's reports |
-| `make signoff` | the design to GDS, then `signoff run` on every group and both modes, and the project's checks, reports, four-state and scan shift simulations (about 70 minutes after the GDS) |
+| `make signoff` | release 1.0 to GDS and release 1.1's ECO, then `signoff run` on both configurations, every group and both modes, and the project's checks, reports, four-state and scan shift simulations (about 70 minutes after the GDS) |
+| `make eco` | release 1.1: the patched sources, their synthesis, the routing trial, the register comparison, the patch on release 1.0's database, the final database and GDS, in `build/merbabu_pcc_eco/` |
+| `make eco-checks` | four-state, scan shift, floorplan and scan targets, clock tree and Gray-bus reports on release 1.1 |
 | `make report-clock-tree report-gray-bus` | skew and insertion per domain, and the eight Gray buses, at both corners |
 | `make model` | the Murphi models (not in CI; installs `rumur` with `make model-tools`) |
 | `make pointer-test` | the pointer code at every depth from 16 to 48 |
@@ -161,7 +186,8 @@ packages it needs. `build/` holds every output and is never committed.
 | `tb/`, `model/` | the self-checking testbench, the reference model and the Murphi models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script per stage, the checks and the reports |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the specification's locked limits and the pending list |
+| `eco/` | release 1.1: the patch of the RTL, bench and reference model, and the ECO's scripts |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | the pointer code test and the inputs that the checks are seen to fail on |
