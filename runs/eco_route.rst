@@ -82,3 +82,24 @@ deleted the unfinished database, so eco-d has no final database and was not sign
 delay cells on lane Gray synchronizers, because the first round's undo had marked their nets as the patch's; the
 stage now judges repairs by the patch's own nets only (commit 10a6c5b). Stage scripts must not be edited while
 a run reads them.
+
+Runs so-eco-c and eco-checks-c: eco-c's database
+------------------------------------------------
+
+eco-c's outputs were copied aside and judged with ``signoff run signoff/merbabu_pcc_eco.toml -D build=COPY -j 8
+--record`` while eco-d ran. equiv passed (6 of 6 items, the patched layout against the patched RTL's synthesis,
+1,833 s), as did LVS, routing, antenna, power, crossings, grid, structure, size, placement, corners and
+parasitics. It failed setup in the functional mode at the slow corner:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.17033 ns (at least 0), lane_unit[2].read.head_valid$_DFFE_PN0P_/Q to
+        lane_unit[0].read.read_count[1]$_SDFFE_PP0P_/D; 41 of 17374 endpoints miss, by 3.226 ns in all
+   fail fanout/func/slow_1p08V_125C: 29 pins over; worst eco_isolate_112/X 13 (at most 8), _37036_/Y 9 (at most 8)
+   fail placement: 1 changes: rebuffer5381 (was 995.04 347.76 MX, is 995.04 351.54 R0)
+
+The project's checks, run by hand on the same copy: scan shift passes through all 13 chains, the four-state
+simulation of the patched RTL passes, the clock tree and Gray bus reports pass at both corners (core insertion
+2.499 ns, skew 0.508 ns at the slow corner; the Gray buses as in release 1.0), and the target check passes every
+target but utilization, 56.0% on the routed database against the placement's 52% (release 1.0's routed
+database: 55.8%).

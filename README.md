@@ -64,6 +64,17 @@ resized, none moved, 861 nets routed again. Sign-off run so-eco-c (`signoff run 
 | fanout (Liberty limit 8) | 29 pins over, worst `eco_isolate_112` (13 loads, the new registers' reset) and `_37036_` (9) |
 | LVS, routing, antenna, power, parasitics, corners, structure, size | pass |
 
+The project's checks on the same database (run eco-checks-c, the targets of `make eco-checks` run by hand on a
+copy of eco-c's outputs):
+
+| check | result (run eco-checks-c) |
+|---|---|
+| scan shift simulation | SCAN-SHIFT PASS, 13 chains; the 14 new registers in chains 3 and 4 (644 and 655 flops) |
+| four-state reset simulation of the patched RTL | FOUR-STATE PASS |
+| floorplan and scan targets | every target met but utilization: 56.0% on the routed database against the placement's 52% target (release 1.0's routed database: 55.8%); 8,340 of 8,340 flops on a chain |
+| clock trees | core insertion 2.499 ns and skew 0.508 ns at the slow corner (release 1.0: 2.433 and 0.470), 1.110 and 0.237 ns at the fast corner; lanes and ring unchanged; every limit met |
+| Gray buses | unchanged from release 1.0: worst 1.103 ns delay and 0.413 ns spread at the slow corner |
+
 Run eco-d (buffers at the drivers, two rounds of the timing ECO) was meant to close setup but has no final
 database (`runs/eco_route.rst`). The fanout misses need the patch's own buffers split to eight loads and a
 fanout-aware isolation, which is the next run's change.
