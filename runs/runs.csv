@@ -47,3 +47,9 @@ clean-n,4a9c829,41,signoff (make signoff SIGNOFF_FLAGS=--record THREADS=10 from 
 handoff-n,4a9c829 (clean-n layout),41,make handoff RUN=clean-n THREADS=4,,,,,,,,,views check 1098 of 1098 pass; clock tree and Gray-bus reports pass at both corners; port timing: 56 figures within 1 ps; earliest clock-to-output of the views 9 to 85 ps later than flat; core_rst_n 0.26 pF; 869 s beside the release run
 release-n,4a9c829 (clean-n build; runs/signoff.csv as recorded by clean-n),41,signoff --release -j 8 on clean-n's build,0.211 (func slow),0.000,0.068,0,0 (main rules; extra rules left out by the release for over 10000 cells),910058,,50.80,SIGNOFF PASS: 30 passed (record 16 of 16); every figure equal to clean-n's; 34 min
 ci-q,a068cd0,41,CI (.ci/run on a clean clone; empty HOME; default THREADS=8: 4 jobs for ci-signoff beside 4 threads for the flow),,,,,,,,,11 passed 0 failed in 1465 s (24 min; ci-signoff 24 min; flow and placed checks 18 min) with nothing else running
+eco-trial-a,5a06675 (release 1.0 database rebuilt at THREADS=10),41,ECO routing trial (two nets rerouted on the released database in a session of its own),,,,,0,,,,no DRT-1010; detailed route 13 then 0 violations in 4 min 23 s
+eco-a,f432aeb,41,ECO patch stage,,,,,,,,,stopped by its own check: FLW-0907 10 start cells moved (release 1.0's hold_eco_* cells unlocked by name)
+eco-b,f432aeb + sound proofs,41,ECO to GDS,-0.775 (flow final report),-124.5,0.045,,0,,,,added 472 removed 14 resized 4 moved 0; reused nets overloaded on the lanes' pop paths
+eco-c,5a1c18a,41,ECO to GDS,-0.383 (flow final report),-25.0,0.042,,0,915902,56.0 (routed),,added 583 removed 14 resized 2 moved 0 nets rerouted 861; 113 isolation buffers
+so-eco-c,5a1c18a (eco-c's database),41,signoff on the ECO configuration,-0.170 (func slow),-3.226,,,,,,,equiv PASS; LVS routing antenna power PASS; fails setup fanout (29 pins) frozen placement (1 resized cell moved) bench lane_hang (1.0 firmware watch)
+eco-d,9a66575,41,ECO patch stage,,,,,0,,,,reached its last report (added 711 removed 14 resized 5 moved 0) then stopped: stage script edited during the run; no database
