@@ -158,8 +158,11 @@ Open in both:
   on the block's outputs is optimistic by 9 to 85 ps (run handoff-n on release 1.0's layout); the integration
   notes give the margin to keep.
 - CI ran in 24 minutes at the default THREADS=8 on an otherwise idle machine (run ci-q, release 1.0's RTL
-  groups). CI now runs release 1.1's lock, design, bench, coverage and mutants instead (`make ci-signoff` on
-  `signoff/merbabu_pcc_eco.toml`); no CI run of that form was timed this session.
+  groups). It now also runs release 1.1's lock, design and bench (`make ci-signoff`), which end in SIGNOFF
+  OPEN on bench run lane_hang's listed miss. Release 1.1's coverage and mutants can't be judged while
+  lane_hang fails on the RTL (run so-eco-c), so CI keeps release 1.0's, against the ECO's request to replace
+  them. No CI run of this form was made or timed this session; the added bench runs took 9 minutes with 4 jobs
+  (run eco-bench1).
 - Release 1.1's hand-off (`make handoff` on the ECO database, with the abstract's outline and pins compared to
   release 1.0's and core_rst_n's pin capacitance in the views) was not run this session; release 1.0's views
   were rebuilt (core_rst_n 0.2626 pF, lane_rst_n0 0.0064 pF at the slow corner).
@@ -170,7 +173,7 @@ Open in both:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff` (in the background, with half of THREADS), and beside them the pointer test, the four-state reset simulation, the flow through placement with its checks, the scan shift simulation, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, mutants and coverage through `signoff` (in the background, with half of THREADS), then release 1.1's bench, and beside them the pointer test, the four-state reset simulation, the flow through placement with its checks, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/merbabu_pcc/` |
 | `make cts route final gds` | clock trees, routing with the hold ECO, fill, the netlist and SPEF, and the GDS |
 | `make handoff RUN=name` | the views (LEF, Liberty per mode and corner, SDC parts), their check, the clock tree, Gray-bus and port timing reports, in `build/merbabu_pcc/handoff/` with a manifest |
