@@ -75,6 +75,23 @@ copy of eco-c's outputs):
 | clock trees | core insertion 2.499 ns and skew 0.508 ns at the slow corner (release 1.0: 2.433 and 0.470), 1.110 and 0.237 ns at the fast corner; lanes and ring unchanged; every limit met |
 | Gray buses | unchanged from release 1.0: worst 1.103 ns delay and 0.413 ns spread at the slow corner |
 
+Worst setup and hold slack (ns) per mode and corner, run so-eco-c against release 1.0's run clean-n:
+
+| mode, corner | setup 1.1 (eco-c) | setup 1.0 | hold 1.1 (eco-c) | hold 1.0 |
+|---|---|---|---|---|
+| functional, slow | -0.170 | +0.211 | +0.193 | +0.187 |
+| functional, typical | +2.133 | +2.111 | +0.119 | +0.119 |
+| functional, fast | +3.005 | +3.009 | +0.068 | +0.068 |
+| shift, slow | +31.207 | +31.20 | +0.193 | +0.187 |
+| shift, typical | +34.428 | +34.44 | +0.119 | +0.119 |
+| shift, fast | +36.248 | +36.26 | +0.068 | +0.068 |
+
+Clock slew, skew at the port registers, IR drop, crossings, the SDC checks, rtl (the layout against the patched
+RTL) and macros also pass in run so-eco-c. Its bench fails only run lane_hang (the listed miss below), and the
+same run fails gatesim on both netlists; every other run passes on the synthesized and final netlists, ppm_skew
+among them. Coverage and mutants were not judged, because lane_hang fails on the RTL. The DRC deck had not
+finished when this session ended.
+
 Run eco-d (buffers at the drivers, two rounds of the timing ECO) was meant to close setup but has no final
 database (`runs/eco_route.rst`). The fanout misses need the patch's own buffers split to eight loads and a
 fanout-aware isolation, which is the next run's change.
