@@ -90,7 +90,8 @@ Clock slew, skew at the port registers, IR drop, crossings, the SDC checks, rtl 
 RTL) and macros also pass in run so-eco-c. Its bench fails only run lane_hang (the listed miss below), and the
 same run fails gatesim on both netlists; every other run passes on the synthesized and final netlists, ppm_skew
 among them. Coverage and mutants were not judged, because lane_hang fails on the RTL. The DRC deck had not
-finished when this session ended.
+finished when this session ended: the parts that had (the main deck's back-end, front-end and well parts,
+and extra-rule parts 0 to 5) reported 0 violations in their result files, and the rest were still running.
 
 Run eco-d (buffers at the drivers, two rounds of the timing ECO) was meant to close setup but has no final
 database (`runs/eco_route.rst`). The fanout misses need the patch's own buffers split to eight loads and a
