@@ -89,9 +89,10 @@ Worst setup and hold slack (ns) per mode and corner, run so-eco-c against releas
 Clock slew, skew at the port registers, IR drop, crossings, the SDC checks, rtl (the layout against the patched
 RTL) and macros also pass in run so-eco-c. Its bench fails only run lane_hang (the listed miss below), and the
 same run fails gatesim on both netlists; every other run passes on the synthesized and final netlists, ppm_skew
-among them. Coverage and mutants were not judged, because lane_hang fails on the RTL. The DRC deck had not
-finished when this session ended: the parts that had (the main deck's back-end, front-end and well parts,
-and extra-rule parts 0 to 5) reported 0 violations in their result files, and the rest were still running.
+among them. Coverage and mutants were not judged, because lane_hang fails on the RTL. DRC (the kit's deck with its extra rules)
+passes. Its verdict: `SIGNOFF FAIL merbabu_pcc_eco (not signed off): 22 passed; failed: coverage, mutants,
+gatesim, frozen, slack, electrical, goals; open: bench`. Sign-off's frozen figures: cells_added 574,
+cells_removed 14, cells_resized 2, cells_moved 1 (the goal of 0 fails on `rebuffer5381`), nets_rerouted 1,139.
 
 Run eco-d (buffers at the drivers, two rounds of the timing ECO) was meant to close setup but has no final
 database (`runs/eco_route.rst`). The fanout misses need the patch's own buffers split to eight loads and a
