@@ -18,7 +18,7 @@ ECO_LIBERTY := $(PLATFORM_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_TRIAL_NETS := core_rst_n in_merge\\[0\\]
 ECO_TRIAL_MODE ?= plain
 
-.PHONY: eco eco-source eco-synth eco-trial eco-cone eco-route eco-final eco-gds eco-checks
+.PHONY: eco eco-source eco-synth eco-trial eco-cone eco-route eco-final eco-gds eco-checks eco-handoff
 
 # Patched sources
 $(STAMPS)/eco_source.sha256: FORCE
@@ -127,4 +127,22 @@ eco-checks: $(ECO_DIR)/final.gds
 	run reports $(MAKE) --no-print-directory reports BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT_DB=$(ECO_DIR)/final.odb -o $(ECO_DIR)/final.odb; \
 	echo "eco-checks:$$results"; \
+	exit $$status
+
+# Hand-off of release 1.1
+# The flow's hand-off target on the ECO's database, then the abstract and the reset pin against release
+# 1.0's views (eco/compare_abstract.py). The comparison must first fail on release 1.0's own views, whose
+# core_rst_n loads 0.26 pF, so that a comparison that can't fail is never taken for a pass.
+eco-handoff: $(ECO_DIR)/final.gds $(BUILD_DIR)/final.lef
+	@status=0; \
+	$(MAKE) --no-print-directory handoff BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RUN="$(RUN)" \
+	  -o $(ECO_DIR)/final.odb || status=1; \
+	if python3 eco/compare_abstract.py --start $(BUILD_DIR)/final.lef --eco $(BUILD_DIR)/final.lef \
+	  --liberty $(BUILD_DIR)/final_slow.lib --report $(ECO_DIR)/compare_selftest.rpt > /dev/null; then \
+	  echo "eco-handoff: the comparison passed release 1.0's core_rst_n, so it can't be trusted"; status=1; fi; \
+	mkdir -p $(ECO_DIR)/handoff; \
+	python3 eco/compare_abstract.py --start $(BUILD_DIR)/final.lef --eco $(ECO_DIR)/final.lef \
+	  --liberty $(ECO_DIR)/final_slow.lib $(ECO_DIR)/final_fast.lib \
+	  --start-liberty $(BUILD_DIR)/final_slow.lib $(BUILD_DIR)/final_fast.lib \
+	  --report $(ECO_DIR)/handoff/compare_1.0.rpt || status=1; \
 	exit $$status

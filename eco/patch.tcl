@@ -96,6 +96,107 @@ proc connect_pin {inst pin net} {
   touch $net
 }
 
+# Taps
+# The patch reuses nets of the start database. Where a reused net's driver has little setup slack on
+# the start database (placement estimates), its new loads go on the output of one of the net's
+# buffers instead, the copy whose driver has the most slack (run eco-d: the patch's loads on the
+# merge's pop logic cost 0.54 ns on a lane's read counter at the slow corner).
+set ::tap_slack 0.5
+estimate_parasitics -placement
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+proc pin_slack {iterm} {
+  set slack [get_property [sta_pin $iterm] slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+proc driver_slack {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1e6
+  }
+  return [pin_slack $driver]
+}
+set ::taps {}
+proc choose_tap {net} {
+  set best $net
+  set best_slack [driver_slack $net]
+  if {$best_slack >= $::tap_slack} {
+    return $net
+  }
+  set frontier [list $net]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach candidate $frontier {
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set copy [[$inst findITerm X] getNet]
+        if {$copy eq "NULL" || [$copy getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set slack [driver_slack $copy]
+        if {$slack > $best_slack} {
+          set best $copy
+          set best_slack $slack
+        }
+        lappend next $copy
+      }
+    }
+    set frontier $next
+  }
+  return $best
+}
+set reused {}
+set ::load_slack {}
+foreach cell [dict get $patch cells] {
+  set master [$db findMaster [dict get $cell master]]
+  dict for {pin name} [dict get $cell connections] {
+    set mterm [$master findMTerm $pin]
+    if {$mterm ne "NULL" && [$mterm getIoType] eq "INPUT"} {
+      dict set reused $name 1
+    }
+  }
+}
+foreach register [dict get $patch registers] {
+  dict set reused [dict get $register connections D] 1
+}
+foreach item [dict get $patch rewire] {
+  dict set reused [dict get $item net] 1
+}
+set retapped 0
+foreach name [dict keys $reused] {
+  if {[string match patch:* $name] || [string match constant:* $name]} {
+    continue
+  }
+  set net [patch_net $name]
+  set tap [choose_tap $net]
+  # The existing loads' slack, before the patch changes the netlist, for the fanout rule below
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set ::load_slack $iterm [pin_slack $iterm]
+    }
+  }
+  if {$tap ne $net} {
+    dict set ::taps $name $tap
+    incr retapped
+    utl::report "ECO: [$net getName] (slack [format %.3f [driver_slack $net]] ns) tapped at [$tap getName]\
+ ([format %.3f [driver_slack $tap]] ns)"
+  }
+}
+utl::report "ECO: $retapped reused nets tapped at a buffered copy"
+proc tapped_net {name} {
+  if {[dict exists $::taps $name]} {
+    return [dict get $::taps $name]
+  }
+  return [patch_net $name]
+}
+
 # Gates
 set ::new_cells {}
 foreach cell [dict get $patch cells] {
@@ -106,7 +207,7 @@ foreach cell [dict get $patch cells] {
   set inst [odb::dbInst_create $block $master [db_name eco.[dict get $cell name]]]
   lappend ::new_cells $inst
   dict for {pin name} [dict get $cell connections] {
-    connect_pin $inst $pin [patch_net $name]
+    connect_pin $inst $pin [tapped_net $name]
   }
 }
 
@@ -127,7 +228,7 @@ foreach register [dict get $patch registers] {
   foreach pin {RESET_B SCE} {
     connect_pin $inst $pin [[$reference findITerm $pin] getNet]
   }
-  connect_pin $inst D [patch_net [dict get $register connections D]]
+  connect_pin $inst D [tapped_net [dict get $register connections D]]
   connect_pin $inst Q [patch_net [dict get $register connections Q]]
   dict set clock_reference [$inst getName] $reference
 }
@@ -146,7 +247,20 @@ proc place_at_driver {buffer net} {
 # The patch reuses nets of the start database that compute what it needs, and some of them would get up to
 # nine new loads. On the lanes' pop paths that slowed small drivers by up to 1.2 ns (setup -0.775 ns at the
 # slow corner in the flow's final report). Every reused net with two or more new loads therefore drives them
-# through one buffer of its own, so the driver sees a single new input.
+# through buffers of its own, so the driver sees one new input for each eight loads. A net whose loads
+# would pass the kit's fanout limit of eight (antenna diodes not counted) is isolated even for a single
+# new load, and if the buffers alone would pass it, the existing loads with the most setup slack go behind
+# them too (run so-eco-c: 29 pins over the limit, register outputs with eight loads and one more).
+set ::fanout_limit 8
+proc logic_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 set patch_loads {}
 foreach inst $::new_cells {
   foreach iterm [$inst getITerms] {
@@ -158,25 +272,55 @@ foreach inst $::new_cells {
   }
 }
 set isolated 0
+set moved_loads 0
+proc isolate {net iterms} {
+  set groups [expr {([llength $iterms] + $::fanout_limit - 1) / $::fanout_limit}]
+  for {set group 0} {$group < $groups} {incr group} {
+    incr ::isolated
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] eco_isolate_$::isolated]
+    set branch [odb::dbNet_create $::block eco_net.isolate_$::isolated]
+    foreach iterm [lrange $iterms [expr {$group * $::fanout_limit}] [expr {($group + 1) * $::fanout_limit - 1}]] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    place_at_driver $buffer $net
+    lappend ::new_cells $buffer
+    touch $branch
+  }
+}
 dict for {name iterms} $patch_loads {
-  if {[llength $iterms] < 2} {
+  set net [$block findNet $name]
+  set existing {}
+  foreach iterm [logic_loads $net] {
+    if {$iterm ni $iterms} {
+      lappend existing $iterm
+    }
+  }
+  set count [llength $existing]
+  if {[llength $iterms] < 2 && $count + [llength $iterms] <= $::fanout_limit} {
     continue
   }
-  incr isolated
-  set net [$block findNet $name]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_isolate_$isolated]
-  set branch [odb::dbNet_create $block eco_net.isolate_$isolated]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
+  set move 0
+  while {$count - $move + ([llength $iterms] + $move + $::fanout_limit - 1) / $::fanout_limit > $::fanout_limit} {
+    incr move
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  place_at_driver $buffer $net
-  lappend ::new_cells $buffer
-  touch $branch
+  if {$move} {
+    set ranked {}
+    foreach iterm $existing {
+      set slack [expr {[dict exists $::load_slack $iterm] ? [dict get $::load_slack $iterm] : 0}]
+      lappend ranked [list $slack $iterm]
+    }
+    foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$move - 1}]] {
+      lappend iterms [lindex $pair 1]
+      incr moved_loads
+    }
+    touch $net
+  }
+  isolate $net $iterms
 }
-utl::report "ECO: $isolated reused nets drive their new loads through a buffer"
+utl::report "ECO: $isolated isolation buffers on reused nets, $moved_loads existing loads moved behind them for the fanout limit"
 
 # Changed inputs of registers and macros
 set rewired 0
@@ -190,7 +334,7 @@ foreach item [dict get $patch rewire] {
   set old [$iterm getNet]
   # The old net may run through hold delay cells to the pin: the patch drives the pin directly, and the
   # hold repair below sees it again.
-  connect_pin $inst $pin [patch_net [dict get $item net]]
+  connect_pin $inst $pin [tapped_net [dict get $item net]]
   lappend ::swept_from $old
   incr rewired
 }
@@ -344,7 +488,8 @@ dict for {name iterms} $patch_loads {
   set iterm [lindex $iterms 0]
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$iterm getInst] getPlacementStatus] eq "NONE"} {
+  # A load already behind a buffer for the fanout limit stays there
+  if {$driver eq "NULL" || [$iterm getNet] ne $net || [[$iterm getInst] getPlacementStatus] eq "NONE"} {
     continue
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -353,16 +498,7 @@ dict for {name iterms} $patch_loads {
     continue
   }
   incr far
-  incr isolated
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_isolate_$isolated]
-  set branch [odb::dbNet_create $block eco_net.isolate_$isolated]
-  $iterm disconnect
-  $iterm connect $branch
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  place_at_driver $buffer $net
-  lappend ::new_cells $buffer
-  touch $branch
+  isolate $net [list $iterm]
 }
 utl::report "ECO: $far reused nets with one new load over 25 um from the driver drive it through a buffer"
 
@@ -429,11 +565,11 @@ route_with_antennas
 
 # Timing repair on the patch
 # The extracted timing of the routed patch, as the frozen flow's hold ECO takes it: setup fixes and
-# delay cells on the pins under the margins, in up to two rounds, since a setup fix can leave the path
-# still short once it is routed (run eco-b: -0.383 ns after one round). The ECO's timing scripts are more cautious than sign-off, and
+# delay cells on the pins under the margins, in up to three rounds, since a setup fix can leave the path
+# still short once it is routed (run eco-b: -0.383 ns after one round; run eco-d: -0.111 ns in the timing of its second checkpoint). The ECO's timing scripts are more cautious than sign-off, and
 # release 1.0 passed sign-off with some pins under their hold margin, so a delay cell that the patch did not
 # make necessary (on a pin whose cell and driver are both away from the patch's nets) is taken out again.
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   global_route -start_incremental
   set repairs [hold_eco $report_dir/eco_routed_$round.odb 0.05]
@@ -478,10 +614,40 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   utl::report "ECO: $undone delay cells away from the patch taken out again, [expr {$repairs - $undone}] repairs kept"
 
+  # A cell of the start database keeps its place: one that the repair sized up keeps the larger cell only
+  # where it fits in its row as it stands, else it goes back to its own (run so-eco-c: rebuffer5381,
+  # sized up and moved one row by the legalizer).
+  set kept 0
+  set reverted 0
+  foreach name $::eco_resized {
+    if {![dict exists $start_cells $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set overlap [expr {![[$block getCoreArea] contains $box]}]
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![dict exists $start_cells [$other getName]]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      $inst swapMaster [$db findMaster [lindex [dict get $start_cells $name] 2]]
+      incr reverted
+    } else {
+      incr kept
+    }
+  }
+  utl::report "ECO: $kept start cells sized up in place, $reverted left at their size for want of room"
   # Only the repair cells are legalized
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getName] ni $::eco_resized
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
