@@ -223,8 +223,11 @@ found. Each row gives the rule or the step that now covers it.
      - CI ran release 1.0's mutants and coverage, which can no longer change, and would not see a weak test of
        the new logic.
      - medium
-     - CI runs release 1.1's lock, design, bench, coverage and mutants on the patched sources.
-     - ``make ci`` (ci-signoff)
+     - Open. CI runs release 1.1's lock, design and bench on the patched sources, but its coverage and mutants
+       can't be judged while bench run lane_hang fails (case E3): sign-off's coverage build and its mutant runs
+       stop on a run that fails with no mutant in. CI therefore keeps release 1.0's coverage and mutants, and
+       six hand mutants of the stall timer, run outside sign-off, are the only measure of the new logic's tests.
+     - ``make ci`` (ci-signoff); ``signoff/pending`` rows coverage and mutants
 
 Known weaknesses
 ================

@@ -130,13 +130,24 @@ eco-checks: $(ECO_DIR)/final.gds
 	exit $$status
 
 # Hand-off of release 1.1
-# The flow's hand-off target on the ECO's database, then the abstract and the reset pin against release
-# 1.0's views (eco/compare_abstract.py). The comparison must first fail on release 1.0's own views, whose
-# core_rst_n loads 0.26 pF, so that a comparison that can't fail is never taken for a pass.
+# The flow's hand-off steps (flow/backend.mk, target handoff) on the ECO's database, with the same platform,
+# whose stamp it takes; make is told that the ECO's database and GDS are current, as make eco built them.
+# Then the abstract and the reset pin against release 1.0's views (eco/compare_abstract.py). The comparison
+# must first fail on release 1.0's own views, whose core_rst_n loads 0.26 pF, so that a comparison that
+# can't fail is never taken for a pass.
 eco-handoff: $(ECO_DIR)/final.gds $(BUILD_DIR)/final.lef
-	@status=0; \
-	$(MAKE) --no-print-directory handoff BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RUN="$(RUN)" \
-	  -o $(ECO_DIR)/final.odb || status=1; \
+	@mkdir -p $(ECO_DIR)/stamps
+	@cp $(STAMPS)/platform.sha256 $(ECO_DIR)/stamps/platform.sha256
+	@status=0; results=""; \
+	eco_make() { $(MAKE) --no-print-directory "$$@" BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds; }; \
+	eco_make views || status=1; \
+	rm -f $(ECO_DIR)/reports/*.rpt $(ECO_DIR)/check_views.rpt; \
+	for target in check-views report-clock-tree report-gray-bus report-port-timing; do \
+	  if eco_make $$target; then results="$$results $$target=pass"; \
+	  else status=1; results="$$results $$target=FAIL"; fi; \
+	done; \
+	python3 flow/handoff.py --build $(ECO_DIR) --out $(ECO_DIR)/handoff --run "$(RUN)" $$results || status=1; \
 	if python3 eco/compare_abstract.py --start $(BUILD_DIR)/final.lef --eco $(BUILD_DIR)/final.lef \
 	  --liberty $(BUILD_DIR)/final_slow.lib --report $(ECO_DIR)/compare_selftest.rpt > /dev/null; then \
 	  echo "eco-handoff: the comparison passed release 1.0's core_rst_n, so it can't be trusted"; status=1; fi; \

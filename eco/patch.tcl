@@ -96,6 +96,61 @@ proc connect_pin {inst pin net} {
   touch $net
 }
 
+# Clock cone
+# The new registers take existing clock leaves (below), so a patch gate whose outputs reach only their clock
+# pins would hang a dead copy of the clock mux on the clock ports' nets (run so-eco-e: the copy of
+# core_clock_mux.root_mux on scan_clk's and core_clk's pin buffers, 0.144 ns more insertion in shift mode
+# and hold -0.035 ns at the lane Gray synchronizers). Such gates are left out, back through their cone.
+set outputs {}
+set loads {}
+foreach cell [dict get $patch cells] {
+  set master [$db findMaster [dict get $cell master]]
+  dict for {pin name} [dict get $cell connections] {
+    set mterm [$master findMTerm $pin]
+    if {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"} {
+      dict lappend outputs [dict get $cell name] $name
+    } else {
+      dict lappend loads $name [dict get $cell name]
+    }
+  }
+}
+foreach register [dict get $patch registers] {
+  dict for {pin name} [dict get $register connections] {
+    if {$pin ni {CLK Q}} {
+      dict lappend loads $name [dict get $register name]
+    }
+  }
+}
+foreach item [dict get $patch rewire] {
+  dict lappend loads [dict get $item net] [dict get $item sink]
+}
+set ::clock_cone {}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name nets} $outputs {
+    if {[dict exists $::clock_cone $name]} {
+      continue
+    }
+    set live 0
+    foreach net $nets {
+      if {[dict exists $loads $net]} {
+        foreach load [dict get $loads $net] {
+          if {![dict exists $::clock_cone $load]} {
+            set live 1
+          }
+        }
+      }
+    }
+    if {!$live} {
+      dict set ::clock_cone $name 1
+      set changed 1
+    }
+  }
+}
+utl::report "ECO: [dict size $::clock_cone] patch gates drive only the new registers' clock pins and are left out:\
+ [dict keys $::clock_cone]"
+
 # Taps
 # The patch reuses nets of the start database. Where a reused net's driver has little setup slack on
 # the start database (placement estimates), its new loads go on the output of one of the net's
@@ -155,6 +210,9 @@ proc choose_tap {net} {
 set reused {}
 set ::load_slack {}
 foreach cell [dict get $patch cells] {
+  if {[dict exists $::clock_cone [dict get $cell name]]} {
+    continue
+  }
   set master [$db findMaster [dict get $cell master]]
   dict for {pin name} [dict get $cell connections] {
     set mterm [$master findMTerm $pin]
@@ -200,6 +258,9 @@ proc tapped_net {name} {
 # Gates
 set ::new_cells {}
 foreach cell [dict get $patch cells] {
+  if {[dict exists $::clock_cone [dict get $cell name]]} {
+    continue
+  }
   set master [$db findMaster [dict get $cell master]]
   if {$master eq "NULL"} {
     utl::error FLW 903 "ECO: no master [dict get $cell master]"
@@ -338,7 +399,8 @@ foreach item [dict get $patch rewire] {
   lappend ::swept_from $old
   incr rewired
 }
-utl::report "ECO: [llength [dict get $patch cells]] gates, [llength $new_registers] registers, $rewired inputs rewired"
+utl::report "ECO: [expr {[llength [dict get $patch cells]] - [dict size $::clock_cone]}] gates, [llength $new_registers] registers,\
+ $rewired inputs rewired"
 
 # Dead logic
 # Cells whose outputs drive nothing once the inputs above have moved are removed, back through their cone.
