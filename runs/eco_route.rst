@@ -103,3 +103,67 @@ simulation of the patched RTL passes, the clock tree and Gray bus reports pass a
 2.499 ns, skew 0.508 ns at the slow corner; the Gray buses as in release 1.0), and the target check passes every
 target but utilization, 56.0% on the routed database against the placement's 52% (release 1.0's routed
 database: 55.8%).
+
+Run eco-e: taps with slack, the fanout rule, start cells kept in place
+----------------------------------------------------------------------
+
+``make eco THREADS=10`` with the patch stage of commit 4270963, on the same start database and patch list as
+eco-c and eco-d. Three changes, each from a cause read in the earlier runs:
+
+- Taps. Timing eco-d's second checkpoint against release 1.0's database showed where the pop paths lost their
+  slack: the read counter of lane 0 went from +0.431 to -0.074 ns in the flow's own timing, 0.146 ns of it at
+  ``_37054_`` (``sg13g2_nor4_2``), whose net grew from 25 to 39 fF when its wiring was laid again for one isolation
+  buffer input of 2.5 fF. A reused net whose driver has under 0.5 ns of setup slack on the start database
+  (placement estimates) now hands its new loads to the buffered copy of the same signal with the most slack, up
+  to three buffers down. 17 nets were tapped so, for example ``_02346_`` (0.208 ns) at ``net7858`` (2.236 ns).
+- Fanout. A reused net is isolated wherever its loads would pass eight (antenna diodes not counted, as sign-off
+  counts them), each isolation buffer drives at most eight loads, and where the buffers alone would pass the
+  limit the existing loads with the most slack go behind them: 127 isolation buffers for two or more loads or
+  the limit, 32 existing loads moved behind them, and 83 for a single load over 25 um from its driver.
+- Start cells. A start cell that the timing ECO sizes up keeps the larger cell only where it fits in its row as
+  placed, else it returns to its own cell, and every start cell is LOCKED while the repair cells are legalized.
+  The timing ECO now runs up to three rounds.
+
+The first routed checkpoint already met setup in the flow's timing (worst +0.153 ns, ``head_word[9]`` of lane 1;
+lane 0's read counter +0.175 ns), so the timing ECO sized nothing. Round 1 kept 6 delay cells near the patch and
+took 38 others out again, round 2 kept none, and the stage stopped. Its report: 689 cells added, 14 removed (the
+same 14 as eco-c), none resized, none moved, 984 nets routed again; the flow's final report reads setup +0.153
+ns, hold +0.048 ns, TNS 0, and only ``fanout1519`` (12 loads with its antenna diodes, 8 as sign-off counts them,
+as in release 1.0) over the fanout limit. The patch stage took 51 minutes, final and GDS 5.
+
+Run so-eco-e: eco-e's database, stopped after the timing checks
+-----------------------------------------------------------------
+
+``signoff run signoff/merbabu_pcc_eco.toml -j 8 --record`` on eco-e's database. Before it was stopped, at 55
+minutes, it had passed size, structure, antenna, placement, routing, equiv (6 of 6 items), LVS (11 of 11),
+crossings, grid, parasitics and corners. Frozen placement and the fanout limit passed, and setup passed in every
+mode and corner (functional slow +0.198 ns, release 1.0 +0.211 ns); those checks failed only on their pending
+rows, which no longer matched anything and were removed. One new failure:
+
+.. code-block:: text
+
+   fail hold/shift/fast_1p32V_m40C: -0.035269 ns (at least 0), lane_unit[1].receive.write_gray[5]$_SDFFE_PP0P_/Q to
+        lane_unit[1].read.write_pointer_sync.sync_stage1[5]$_DFF_PN0_/D; 10 of 16914 endpoints miss, by 0.1848 ns in all
+
+The data path was unchanged from release 1.0, but the capture clock arrived 0.155 ns later in shift mode: the
+mux ``core_clock_mux.root_mux`` took 0.505 ns against 0.361 ns. The scan clock's pin buffer net had a new load,
+``eco_isolate_208``, and twelve antenna diodes on its new wiring. The cause was in the patch list: the clock pin of
+every new register is tied to the copy of the clock mux that synthesis of the patched RTL gives, so
+``eco/cone.py`` took that mux into the patch, with its inputs on the ``core_clk``, ``scan_clk`` and ``test_mode``
+pin buffers' nets. The patch stage then ties each new register to an existing clock leaf, which left the copy
+driving nothing but still hanging on both clock ports' nets. The stage now leaves out every patch gate that
+reaches only the new registers' clock pins (commit 29315fb). The run was stopped so that eco-f could write
+its database in the same folder; its DRC, bench, gatesim, coverage, mutants, IR and power did not run.
+Worst slack per mode and corner in its reports (ns): functional setup +0.198 / +2.110 / +3.004 and hold
++0.192 / +0.119 / +0.068 at slow / typical / fast; shift setup +31.332 / +34.509 / +36.302 and hold +0.120 /
++0.003 / -0.035.
+
+Run handoff-eco-e: views of eco-e's database
+--------------------------------------------
+
+``make eco-handoff THREADS=3 RUN=handoff-eco-e``: views check (1,098 results), clock tree, Gray bus and port
+timing reports all pass, and ``eco/compare_abstract.py`` finds the abstract's outline (2070 x 1656 um, origin 0
+0), its 194 pins and their 236 port shapes equal to release 1.0's. Only core_rst_n's antenna gate area changes
+(0.3939 to 0.3146 um2, and no diffusion area). ``core_rst_n`` now shows 5.00 fF at the slow corner and 5.30 fF at
+the fast corner, against the largest other input, ``scan_clk``, at 19.70 and 22.00 fF (release 1.0: 262.60 and
+209.40 fF). The comparison's own check failed first on release 1.0's views, as it must.

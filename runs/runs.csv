@@ -53,3 +53,6 @@ eco-b,f432aeb + sound proofs,41,ECO to GDS,-0.775 (flow final report),-124.5,0.0
 eco-c,5a1c18a,41,ECO to GDS,-0.383 (flow final report),-25.0,0.042,,0,915902,56.0 (routed),,added 583 removed 14 resized 2 moved 0 nets rerouted 861; 113 isolation buffers
 so-eco-c,5a1c18a (eco-c's database),41,signoff on the ECO configuration,-0.170 (func slow),-3.226,,,,,,,equiv PASS; LVS routing antenna power PASS; fails setup fanout (29 pins) frozen placement (1 resized cell moved) bench lane_hang (1.0 firmware watch)
 eco-d,9a66575,41,ECO patch stage,,,,,0,,,,reached its last report (added 711 removed 14 resized 5 moved 0) then stopped: stage script edited during the run; no database
+eco-e,4270963,41,ECO to GDS,0.153 (flow final report),0.000,0.048,,0,,56.0 (routed),,added 689 removed 14 resized 0 moved 0 nets rerouted 984; 17 taps at buffered copies; 210 isolation buffers; a dead copy of the core clock mux left on the clock ports
+so-eco-e,4270963 (eco-e's database),41,signoff on the ECO configuration (stopped at 55 min),0.198 (func slow),0,-0.035 (shift fast),,,,,,setup frozen fanout equiv LVS routing pass; hold shift fast -0.035 ns from the clock mux copy; DRC bench gatesim coverage mutants IR power not run
+handoff-eco-e,29315fb (eco-e's database),41,hand-off views of the ECO,,,,,,,,,views check and reports pass; abstract outline and 194 pins equal to 1.0; core_rst_n 5.00 fF slow (1.0 262.60)

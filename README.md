@@ -180,11 +180,7 @@ Open in both:
   groups). It now also runs release 1.1's lock, design and bench (`make ci-signoff`), which end in SIGNOFF
   OPEN on bench run lane_hang's listed miss. Release 1.1's coverage and mutants can't be judged while
   lane_hang fails on the RTL (run so-eco-c), so CI keeps release 1.0's, against the ECO's request to replace
-  them. No CI run of this form was made or timed this session; the added bench runs took 9 minutes with 4 jobs
-  (run eco-bench1).
-- Release 1.1's hand-off (`make handoff` on the ECO database, with the abstract's outline and pins compared to
-  release 1.0's and core_rst_n's pin capacitance in the views) was not run this session; release 1.0's views
-  were rebuilt (core_rst_n 0.2626 pF, lane_rst_n0 0.0064 pF at the slow corner).
+  them. The CI of commit eb2bedc, the first with this form, passed in 1,857 s (31 minutes) on the CI machine.
 
 `signoff/pending` lists release 1.1's misses that run so-eco-c showed, each with its figure.
 
@@ -200,6 +196,7 @@ Open in both:
 | `make signoff` | release 1.0 to GDS and release 1.1's ECO, then `signoff run` on both configurations, every group and both modes, and the project's checks, reports, four-state and scan shift simulations (about 70 minutes after the GDS) |
 | `make eco` | release 1.1: the patched sources, their synthesis, the routing trial, the register comparison, the patch on release 1.0's database, the final database and GDS, in `build/merbabu_pcc_eco/` |
 | `make eco-checks` | four-state, scan shift, floorplan and scan targets, clock tree and Gray-bus reports on release 1.1 |
+| `make eco-handoff RUN=name` | release 1.1's views and their check and reports in `build/merbabu_pcc_eco/handoff/`, and `eco/compare_abstract.py`: the abstract's outline and pins against release 1.0's, and core_rst_n's capacitance against the other inputs' |
 | `make report-clock-tree report-gray-bus` | skew and insertion per domain, and the eight Gray buses, at both corners |
 | `make model` | the Murphi models (not in CI; installs `rumur` with `make model-tools`) |
 | `make pointer-test` | the pointer code at every depth from 16 to 48 |
