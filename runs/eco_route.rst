@@ -167,3 +167,45 @@ timing reports all pass, and ``eco/compare_abstract.py`` finds the abstract's ou
 (0.3939 to 0.3146 um2, and no diffusion area). ``core_rst_n`` now shows 5.00 fF at the slow corner and 5.30 fF at
 the fast corner, against the largest other input, ``scan_clk``, at 19.70 and 22.00 fF (release 1.0: 262.60 and
 209.40 fF). The comparison's own check failed first on release 1.0's views, as it must.
+
+Run clean-p: clean-checkout sign-off of releases 1.0 and 1.1
+------------------------------------------------------------
+
+Commit 09f1bac (scripts of 29315fb) cloned into an empty folder, with ``build/`` linked to a new, empty folder,
+then ``make signoff SIGNOFF_FLAGS=--record THREADS=10`` (started 09:40 UTC, make ended 13:28 UTC). Release 1.0
+was built to GDS in 56 minutes and release 1.1's ECO to GDS by 11:25. The clone's parent folder had no lock to
+compare when release 1.0's sign-off started, so that run's lock check is N/A; the lock was linked in before
+release 1.1's sign-off, whose lock check passes.
+
+.. code-block:: text
+
+   SIGNOFF PASS merbabu_pcc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN merbabu_pcc_eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+       not applicable: lock, rebuilt, levels, faults, record
+   eco-checks: four-state=pass scan-shift=pass check-targets=FAIL reports=pass
+   check-targets: FAIL utilization: plan 56.0% (at most 52%)
+
+Release 1.0's figures in ``runs/signoff.csv`` are unchanged from run clean-n, so the start database was rebuilt
+exactly. Release 1.1 passes frozen (7 of 7: ports, pins, pin order, outline, clock tree and placement, with the
+14 named exceptions), equiv (6 of 6), slack (42 of 42), electrical (19 of 19), LVS, DRC, antenna, IR, power,
+routing, crossings, clocks and its three goals. Sign-off's frozen figures: cells_added 664, cells_removed 14,
+cells_resized 0, cells_moved 0, nets_rerouted 1,212 (the patch stage's own report: 666 added, 14 removed, 0
+resized, 0 moved, 951 nets routed again). Clock slew 146.813 ps, clock skew 0.680 ns, port skew 0.435 ns, IR drop
+1.64 mV (0.14%), 0 DRC and 0 router violations.
+
+What is open is the listed miss and what it blocks: bench run lane_hang fails on release 1.0's firmware watch
+(``firmware watch 3: FRAME 00011389 has not moved for two frame periods and STATUS reads 00009120, so firmware
+clears the enable of lane 0, which still sends``), the same run fails gatesim on both netlists from every start,
+and coverage and mutants stop on that run with no mutant on. Every other bench and gatesim run passes.
+
+Worst slack per mode and corner (ns), clean-p's two sign-off runs:
+
+.. code-block:: text
+
+   mode, corner        setup 1.1   setup 1.0   hold 1.1   hold 1.0
+   func  slow          +0.199      +0.211      +0.187     +0.187
+   func  typical       +2.133      +2.110      +0.119     +0.119
+   func  fast          +3.007      +3.009      +0.068     +0.068
+   shift slow         +31.070     +31.197      +0.188     +0.187
+   shift typical      +34.364     +34.435      +0.119     +0.119
+   shift fast         +36.218     +36.262      +0.068     +0.068
