@@ -199,11 +199,16 @@ found. Each row gives the rule or the step that now covers it.
      - Firmware written for release 1.0 disables the lane in the merge when FRAME stands still. Against a
        hardware recovery that also acts, it could disable the lane that still sends.
      - medium
-     - Not fixed. The block restarts about 1.1 us after the evidence, but three frames are not read out, so
-       FRAME stands still for three frame periods and the watch still acts when one lane is left. A fix would
-       hold the evidence marker instead of discarding it, which changes ``pop`` and the lane units' registers,
-       which release 1.1 must not change. The integration notes tell firmware to drop the watch or to act only
-       with no flag in STATUS (section Known weaknesses).
+     - Not fixed, and no recovery fixes it. The block restarts about 1.1 us after the evidence, but three
+       frames are not read out, so FRAME stands still for three frame periods and the watch acts when one lane
+       is left. Two of those frames are lost before any evidence exists: the frame of the stop, and the frame
+       that the waiting lane discards before its next marker shows the case. Whenever the lane that still
+       sends is first alone in the merge, FRAME therefore has not moved for two frame periods, and the watch
+       clears that lane's enable. Holding the evidence marker (which would change ``pop`` and the lane units'
+       registers) would only move the failure one watch earlier. Only a stall timer longer than firmware's
+       reaction, which would leave the stopped lane alone in the merge for the watch to find, avoids it, and
+       that conflicts with the recovery bound of section Stall timer. The integration notes tell firmware to
+       drop the watch or to act only with no flag in STATUS (section Known weaknesses).
      - bench run lane_hang (1.0's sequence run against 1.1), which fails on it
    * - E4
      - The detailed router had stopped with DRT-1010 when it read a routed database back in a session of its

@@ -21,7 +21,7 @@ state of its sign-off.
 | release | commit | what it is | sign-off |
 |---|---|---|---|
 | 1.0 | 4a9c829 | the frozen RTL (LANE_DEPTH 41) from synthesis to GDS | run clean-n: SIGNOFF PASS, 29 passed; run release-n (`--release`): SIGNOFF PASS, 30 passed |
-| 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`, scripts of commit 10a6c5b) | not signed off: run so-eco-c on run eco-c's database fails setup, fanout, one frozen placement item and bench run lane_hang (below) |
+| 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`, commit 09f1bac, patch scripts of 29315fb) | not signed off: run clean-p (clean checkout) ends in SIGNOFF OPEN, 25 passed, with bench run lane_hang's listed miss open and coverage and mutants unjudged behind it (below); release 1.0 in the same run: SIGNOFF PASS, 28 passed |
 
 The tag `v1.0` is not in the repository; releases are named by commit.
 
@@ -48,66 +48,57 @@ and takes their cones into the released database (`eco/patch.tcl`). The outline,
 trees and the place of every start cell are kept; `signoff/merbabu_pcc_eco.toml` judges the result with the same
 locked limits and a `[frozen]` table. `runs/eco_route.rst` records the ECO's runs.
 
-The latest complete ECO database is run eco-c's (scripts of commit 5a1c18a; `runs/eco_route.rst`). Its own
-count (`build/merbabu_pcc_eco/eco_changes.rpt`): 583 cells added (443 patch gates, 14 registers, 113 isolation
-buffers, the reset buffer, tie cells and the timing ECO's buffers), 14 removed (the old cones of the changed registers), 2
-resized, none moved, 861 nets routed again. Sign-off run so-eco-c (`signoff run signoff/merbabu_pcc_eco.toml
--D build=... --record`) on that database:
+Release 1.1 is not signed off. Run clean-p (`runs/eco_route.rst`) cloned commit 09f1bac into an empty folder and
+ran `make signoff SIGNOFF_FLAGS=--record THREADS=10`, which rebuilt release 1.0 with the figures of run clean-n
+and then the ECO. Its frozen figures, from sign-off: cells_added 664, cells_removed 14 (the old cones of the
+changed registers), cells_resized 0, cells_moved 0, nets_rerouted 1,212. The patch stage's own report
+(`build/merbabu_pcc_eco/eco_changes.rpt`) counts 666 added, 14 removed, 0 resized, 0 moved and 951 nets routed
+again; the two count buffers and nets differently. Release 1.0's sign-off in that run had no lock to compare
+(N/A), release 1.1's passed its lock check.
 
-| check | result (run so-eco-c) |
+| check | result (run clean-p) |
 |---|---|
-| equiv (patched layout against the patched RTL's synthesis) | pass, 6 of 6 items, every register proved |
-| frozen: ports, pins, pin order, outline, clock tree | pass; the clock tree differs only by the 14 new registers, which the configuration names |
-| frozen: placement | fails on one cell: `rebuffer5381`, resized by the timing ECO and moved one row (995.04, 347.76 to 351.54 um) |
-| setup, functional mode, slow corner | -0.170 ns on 41 endpoints (TNS -3.23 ns), from a lane's `head_valid` through the merge's pop logic to the lanes' read registers; every other mode and corner passes |
-| hold, both modes, every corner | pass |
-| fanout (Liberty limit 8) | 29 pins over, worst `eco_isolate_112` (13 loads, the new registers' reset) and `_37036_` (9) |
-| LVS, routing, antenna, power, parasitics, corners, structure, size | pass |
+| frozen: ports, pins, pin order, outline, clock tree, placement | pass, 7 of 7; the clock tree and placement differ only by the 14 exceptions the configuration names |
+| equiv (patched layout against the patched RTL's synthesis) | pass, 6 of 6 items |
+| setup and hold, both modes, every corner | pass (table below) |
+| electrical (fanout, slew, capacitance) | pass, 19 of 19 |
+| LVS, DRC with the kit's extra rules, antenna, routing, IR, power, crossings, clocks, goals | pass |
+| bench, gatesim | every run passes but lane_hang (listed miss below), which also fails gatesim on both netlists |
+| coverage, mutants | not judged: both stop on lane_hang failing with no mutant on |
+| four-state, scan shift (13 chains), clock tree and Gray-bus reports (`make eco-checks`) | pass |
+| floorplan and scan targets (`make eco-checks`) | fail on utilization only: 56.0% on the routed database against the placement's 52% target (release 1.0's routed database: 55.8%) |
 
-The project's checks on the same database (run eco-checks-c, the targets of `make eco-checks` run by hand on a
-copy of eco-c's outputs):
+Worst setup and hold slack (ns) per mode and corner, both from run clean-p:
 
-| check | result (run eco-checks-c) |
-|---|---|
-| scan shift simulation | SCAN-SHIFT PASS, 13 chains; the 14 new registers in chains 3 and 4 (644 and 655 flops) |
-| four-state reset simulation of the patched RTL | FOUR-STATE PASS |
-| floorplan and scan targets | every target met but utilization: 56.0% on the routed database against the placement's 52% target (release 1.0's routed database: 55.8%); 8,340 of 8,340 flops on a chain |
-| clock trees | core insertion 2.499 ns and skew 0.508 ns at the slow corner (release 1.0: 2.433 and 0.470), 1.110 and 0.237 ns at the fast corner; lanes and ring unchanged; every limit met |
-| Gray buses | unchanged from release 1.0: worst 1.103 ns delay and 0.413 ns spread at the slow corner |
-
-Worst setup and hold slack (ns) per mode and corner, run so-eco-c against release 1.0's run clean-n:
-
-| mode, corner | setup 1.1 (eco-c) | setup 1.0 | hold 1.1 (eco-c) | hold 1.0 |
+| mode, corner | setup 1.1 | setup 1.0 | hold 1.1 | hold 1.0 |
 |---|---|---|---|---|
-| functional, slow | -0.170 | +0.211 | +0.193 | +0.187 |
-| functional, typical | +2.133 | +2.111 | +0.119 | +0.119 |
-| functional, fast | +3.005 | +3.009 | +0.068 | +0.068 |
-| shift, slow | +31.207 | +31.20 | +0.193 | +0.187 |
-| shift, typical | +34.428 | +34.44 | +0.119 | +0.119 |
-| shift, fast | +36.248 | +36.26 | +0.068 | +0.068 |
+| functional, slow | +0.199 | +0.211 | +0.187 | +0.187 |
+| functional, typical | +2.133 | +2.110 | +0.119 | +0.119 |
+| functional, fast | +3.007 | +3.009 | +0.068 | +0.068 |
+| shift, slow | +31.070 | +31.197 | +0.188 | +0.187 |
+| shift, typical | +34.364 | +34.435 | +0.119 | +0.119 |
+| shift, fast | +36.218 | +36.262 | +0.068 | +0.068 |
 
-Clock slew, skew at the port registers, IR drop, crossings, the SDC checks, rtl (the layout against the patched
-RTL) and macros also pass in run so-eco-c. Its bench fails only run lane_hang (the listed miss below), and the
-same run fails gatesim on both netlists; every other run passes on the synthesized and final netlists, ppm_skew
-among them. Coverage and mutants were not judged, because lane_hang fails on the RTL. DRC (the kit's deck with its extra rules)
-passes. Its verdict: `SIGNOFF FAIL merbabu_pcc_eco (not signed off): 22 passed; failed: coverage, mutants,
-gatesim, frozen, slack, electrical, goals; open: bench`. Sign-off's frozen figures: cells_added 574,
-cells_removed 14, cells_resized 2, cells_moved 1 (the goal of 0 fails on `rebuffer5381`), nets_rerouted 1,139.
-
-Run eco-d (buffers at the drivers, two rounds of the timing ECO) was meant to close setup but has no final
-database (`runs/eco_route.rst`). The fanout misses need the patch's own buffers split to eight loads and a
-fanout-aware isolation, which is the next run's change.
+Clock slew is 146.813 ps (limit 150), clock skew 0.680 ns and port skew 0.435 ns, IR drop 1.64 mV, with 0 DRC and
+0 router violations. The hand-off of the ECO database (run handoff-eco-e, on the earlier run eco-e's database)
+found the abstract's outline and its 194 pins equal to release 1.0's, and core_rst_n at 5.00 fF at the slow
+corner (release 1.0: 262.60 fF) against at most 19.70 fF for the other inputs. `signoff run --release` on the
+ECO configuration was started on clean-p's database; its result is in `runs/eco_route.rst` only if it ended.
 
 Known misses of release 1.1:
 
 - Firmware that keeps release 1.0's watch on FRAME disables the lane that still sends after a recovery that
   leaves one lane: three frames are not read out, so FRAME stands still for three frame periods. Bench run
   lane_hang, which runs that watch against release 1.1 as the ECO asks, fails on it and stands in
-  `signoff/pending`. Holding the evidence marker would avoid the lost frame, but changes `pop` and the lane
-  units' registers, which the ECO must not change. The integration notes tell firmware to drop the watch or to
-  act only with no flag in STATUS.
-- The patch is 1.3% of the start database's 43,648 cells in run eco-c (583 added) and 1.6% in run eco-d (711),
-  above the 1% at which the ECO was to stop and record why: 443 gates of new logic (the four 14-bit compares of
+  `signoff/pending`. No recovery can pass that watch: the frame of the stop and the frame that the waiting lane
+  discards before its marker shows the case are lost before any evidence exists, so when the lane that still
+  sends is first alone in the merge, FRAME has not moved for two frame periods and the watch clears that lane's
+  enable (design review, case E3). Only a timer longer than firmware's reaction would leave the stopped lane for
+  the watch to find, against the recovery bound that the ECO sets. The integration notes tell firmware to drop
+  the watch or to act only with no flag in STATUS. While the run fails, sign-off judges neither coverage nor
+  mutants of release 1.1.
+- The patch is 1.5% of the start database's 43,648 cells in run clean-p (664 added), above the 1% at which the
+  ECO was to stop and record why: 443 gates of new logic (the four 14-bit compares of
   frame numbers ahead of next_frame take about half), 14 registers, and the buffers that isolate reused nets,
   without which the lanes' pop paths missed setup by 0.775 ns (run eco-b). No unchanged start cell moved.
 - The lane model's run with two readout stalls, which found the start rule's first form wrong, stopped at its
@@ -179,10 +170,10 @@ Open in both:
 - CI ran in 24 minutes at the default THREADS=8 on an otherwise idle machine (run ci-q, release 1.0's RTL
   groups). It now also runs release 1.1's lock, design and bench (`make ci-signoff`), which end in SIGNOFF
   OPEN on bench run lane_hang's listed miss. Release 1.1's coverage and mutants can't be judged while
-  lane_hang fails on the RTL (run so-eco-c), so CI keeps release 1.0's, against the ECO's request to replace
+  lane_hang fails on the RTL (runs so-eco-c and clean-p), so CI keeps release 1.0's, against the ECO's request to replace
   them. The CI of commit eb2bedc, the first with this form, passed in 1,857 s (31 minutes) on the CI machine.
 
-`signoff/pending` lists release 1.1's misses that run so-eco-c showed, each with its figure.
+`signoff/pending` lists release 1.1's misses that runs so-eco-c and clean-p showed, each with its figure.
 
 ## Using it
 
