@@ -209,3 +209,14 @@ Worst slack per mode and corner (ns), clean-p's two sign-off runs:
    shift slow         +31.070     +31.197      +0.188     +0.187
    shift typical      +34.364     +34.435      +0.119     +0.119
    shift fast         +36.218     +36.262      +0.068     +0.068
+
+Run handoff-eco-p: views of clean-p's ECO database
+--------------------------------------------------
+
+``make eco-handoff THREADS=4 RUN=handoff-eco-p`` on run clean-p's databases (exit 0): views check (1,098 results)
+and reports pass, port timing agrees with the flat design, and ``eco/compare_abstract.py`` passes: outline 2070 x
+1656 um at origin 0 0, 194 pins and 236 shapes equal to release 1.0's; core_rst_n 5.00 fF slow and 5.30 fF fast
+against scan_clk's 19.70 and 22.00 fF (release 1.0: 262.60 and 209.40 fF).
+
+Run release-eco-p, ``signoff run signoff/merbabu_pcc_eco.toml -j 6 --release`` on clean-p's checkout and
+database, started at 14:14 UTC and had not ended when this record was written; it has no verdict here.

@@ -57,3 +57,4 @@ eco-e,4270963,41,ECO to GDS,0.153 (flow final report),0.000,0.048,,0,,56.0 (rout
 so-eco-e,4270963 (eco-e's database),41,signoff on the ECO configuration (stopped at 55 min),0.198 (func slow),0,-0.035 (shift fast),,,,,,setup frozen fanout equiv LVS routing pass; hold shift fast -0.035 ns from the clock mux copy; DRC bench gatesim coverage mutants IR power not run
 handoff-eco-e,29315fb (eco-e's database),41,hand-off views of the ECO,,,,,,,,,views check and reports pass; abstract outline and 194 pins equal to 1.0; core_rst_n 5.00 fF slow (1.0 262.60)
 clean-p,09f1bac (clean checkout),41,make signoff SIGNOFF_FLAGS=--record THREADS=10: release 1.0 and release 1.1,0.199 (1.1 func slow),0,0.068 (1.1 func fast),,0,916648,56.0 (routed),51.0,1.0 SIGNOFF PASS (lock N/A); 1.1 SIGNOFF OPEN: bench gatesim coverage mutants on lane_hang's listed miss; frozen equiv slack pass; added 664 removed 14 resized 0 moved 0 rerouted 1212
+handoff-eco-p,09f1bac (clean-p's database),41,hand-off views of the ECO,,,,,,,,,views check 1098 results and reports pass; abstract outline and 194 pins equal to 1.0; core_rst_n 5.00 fF slow (1.0 262.60)
