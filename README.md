@@ -80,7 +80,7 @@ Worst setup and hold slack (ns) per mode and corner, both from run clean-p:
 | shift, fast | +36.218 | +36.262 | +0.068 | +0.068 |
 
 Clock slew is 146.813 ps (limit 150), clock skew 0.680 ns and port skew 0.435 ns, IR drop 1.64 mV, with 0 DRC and
-0 router violations. The hand-off of the ECO database (run handoff-eco-e, on the earlier run eco-e's database)
+0 router violations. The hand-off of the ECO database (run handoff-eco-p, on run clean-p's database)
 found the abstract's outline and its 194 pins equal to release 1.0's, and core_rst_n at 5.00 fF at the slow
 corner (release 1.0: 262.60 fF) against at most 19.70 fF for the other inputs. `signoff run --release` on the
 ECO configuration was started on clean-p's database; its result is in `runs/eco_route.rst` only if it ended.
