@@ -18,7 +18,7 @@ ECO_LIBERTY := $(PLATFORM_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_TRIAL_NETS := core_rst_n in_merge\\[0\\]
 ECO_TRIAL_MODE ?= plain
 
-.PHONY: eco eco-source eco-synth eco-trial eco-cone eco-route eco-final eco-gds eco-checks eco-handoff
+.PHONY: eco eco-source eco-synth eco-trial eco-cone eco-route eco-final eco-gds eco-checks eco-handoff eco-measure
 
 # Patched sources
 $(STAMPS)/eco_source.sha256: FORCE
@@ -157,3 +157,27 @@ eco-handoff: $(ECO_DIR)/final.gds $(BUILD_DIR)/final.lef
 	  --start-liberty $(BUILD_DIR)/final_slow.lib $(BUILD_DIR)/final_fast.lib \
 	  --report $(ECO_DIR)/handoff/compare_1.0.rpt || status=1; \
 	exit $$status
+
+# Coverage and mutants of release 1.1 beside sign-off
+# Sign-off can judge neither while bench run lane_hang fails on release 1.0's firmware watch (README, section
+# Release 1.1). This target runs sign-off's coverage and mutants on a copy of eco/design.json whose lane_hang
+# run passes +no_firmware_watch, which leaves out that watch and nothing else. Its verdict is no sign-off:
+# the figures are a measure of the bench on the patched RTL, and the pending rows stay.
+ECO_MEASURE := $(ECO_DIR)/measure
+ECO_MEASURE_JOBS ?= $(THREADS)
+MEASURE_ONLY ?= coverage mutants
+ECO_EMPTY :=
+ECO_COMMA := ,
+
+eco-measure: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_MEASURE) $(ECO_LOGS)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = design["bench"]["plusargs"]; \
+	  assert runs.count("+test=lane_hang") == 1, "no single lane_hang run in " + sys.argv[1]; \
+	  runs[runs.index("+test=lane_hang")] = "+test=lane_hang +no_firmware_watch"; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' eco/design.json $(ECO_MEASURE)/design.json
+	-signoff run signoff/$(DESIGN)_eco.toml --only $(subst $(ECO_EMPTY) $(ECO_EMPTY),$(ECO_COMMA),$(strip $(MEASURE_ONLY))) \
+	  -j $(ECO_MEASURE_JOBS) -D design_file=$(ECO_MEASURE)/design.json --out $(ECO_MEASURE)/signoff \
+	  > $(ECO_LOGS)/measure.log 2>&1
+	@tail -n 4 $(ECO_LOGS)/measure.log
+	python3 eco/measure.py $(ECO_MEASURE)/signoff/report.json $(MEASURE_ONLY) > $(ECO_MEASURE)/measure.rpt; \
+	  status=$$?; cat $(ECO_MEASURE)/measure.rpt; exit $$status

@@ -372,7 +372,7 @@ index 7def47e..03f568f 100644
              ADDRESS_CODE_INDEX: register_value = {24'd0, code_index};
              ADDRESS_WEIGHT_INDEX: register_value = {26'd0, weight_index};
 diff --git a/tb/merbabu_pcc_tb.sv b/tb/merbabu_pcc_tb.sv
-index db72534..de69a35 100644
+index db72534..b5d0f66 100644
 --- a/tb/merbabu_pcc_tb.sv
 +++ b/tb/merbabu_pcc_tb.sv
 @@ -168,7 +168,7 @@ module merbabu_pcc_tb;
@@ -841,13 +841,19 @@ index db72534..de69a35 100644
    endfunction
  
    //==========================================================================================================
-@@ -2431,6 +2671,10 @@ module merbabu_pcc_tb;
+@@ -2431,6 +2671,16 @@ module merbabu_pcc_tb;
        if (!found) fail($sformatf("no readout in test mode ended with its last beat on scan_clk edge %0d, the rejoin's (last beats on%s)",
                                   rejoin_last_beat, edges));
      end
++    // +no_firmware_watch leaves out release 1.0's firmware watch, the listed miss of lane_hang, so that
++    // coverage and mutants of release 1.1 can be measured beside sign-off (make eco-measure). Sign-off's
++    // runs never pass it.
 +    if (test_name == "lane_hang") begin
 +      check_hang_recovery();
-+      check_firmware_watch();
++      if ($test$plusargs("no_firmware_watch"))
++        $display("NOTE [%s] release 1.0's firmware watch left out (+no_firmware_watch): no sign-off run", test_name);
++      else
++        check_firmware_watch();
 +    end
      best = -1;
      foreach (models[index]) if (alive[index] && best < 0) best = index;

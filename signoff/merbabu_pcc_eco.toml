@@ -1,11 +1,13 @@
 # Sign-off configuration of release 1.1: the merge recovery, an ECO on release 1.0's routed database
 include = "signoff/merbabu_pcc.limits.toml"
-design = "eco/design.json"
+design = "$design_file"
 # A flat block of 46,000 cells and nine SRAMs: every tool of the run gets three times its time-out
 patience = 3
 
 [vars]
 build = "build/merbabu_pcc_eco"
+# make eco-measure sets a copy whose lane_hang run leaves out release 1.0's firmware watch (README, Release 1.1)
+design_file = "eco/design.json"
 start = "build/merbabu_pcc"
 
 # files.synth is the patched RTL's synthesis, so that equiv proves the patched layout against it
