@@ -230,9 +230,15 @@ found. Each row gives the rule or the step that now covers it.
      - medium
      - Open. CI runs release 1.1's lock, design and bench on the patched sources, but its coverage and mutants
        can't be judged while bench run lane_hang fails (case E3): sign-off's coverage build and its mutant runs
-       stop on a run that fails with no mutant in. CI therefore keeps release 1.0's coverage and mutants, and
-       six hand mutants of the stall timer, run outside sign-off, are the only measure of the new logic's tests.
-     - ``make ci`` (ci-signoff); ``signoff/pending`` rows coverage and mutants
+       stop on a run that fails with no mutant in. CI therefore keeps release 1.0's coverage and mutants.
+       ``make eco-measure`` runs sign-off's coverage and mutants with lane_hang's firmware watch left out, as a
+       measure and no sign-off: lines 99.02%, branches 97.80%, mutants 29 of 30 and 18 of 20 (run measure-q),
+       with no mutant drawn in the stall timer. Drawn in the merge alone (``make eco-measure-merge``, run
+       measure-merge-q) the bench caught 23 of 30, under the bar of 26, and 15 of 20. Two survivors are in the
+       stall timer's evidence compare, on lanes that no run stops the merge with (below, Known weaknesses).
+       The coverage build takes about 110 minutes, too long for CI.
+     - ``make ci`` (ci-signoff); ``signoff/pending`` rows coverage and mutants; runs measure-q and
+       measure-merge-q
 
 Known weaknesses
 ================
@@ -260,6 +266,17 @@ showed the fix.
      - bench run lane_hang on release 1.1
      - open; a consequence of the restart with pop unchanged. The integration notes tell firmware to drop the
        watch or to act only with no flag in STATUS
+   * - The bench gives the stall timer's evidence only on lane 0, the waiting lane of lane_hang at the ports and
+       in test mode. A mutant that hides every marker ahead of next_frame in lane 2's compare survives
+       (survivor 8), and so does bit 12 of one lane's distance stuck at 1 (survivor 11), which takes a marker
+       equal to next_frame as ahead; a lane holds such a marker and does not discard it, so it is expected to
+       change nothing, but that is not proved. Drawn in the merge alone, ten more survivors lie in release 1.0's
+       merge logic, which the draw over all modules had not reached: 9, 14, 20, 25, 30, 104, 105 and 110
+       (next_frame and last_shot bits, the shot compare, the word select, frame_first without its reset) and
+       the two argued below (92 and 98, numbered 90 and 91 in that draw).
+     - ``make eco-measure-merge``, run measure-merge-q (23 of 30 and 15 of 20; no sign-off)
+     - open. A test-mode hang with lanes 2 and 3 in the roles of lanes 0 and 1 would reach survivor 8; no run
+       was written for it or for the others in release 1.1
    * - A lost shot marker goes unflagged when the only other lane is reset, stops or loses the same marker
        before the two are compared. The word format gives the merge nothing else to compare.
      - lane model, two events a run

@@ -18,7 +18,7 @@ ECO_LIBERTY := $(PLATFORM_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_TRIAL_NETS := core_rst_n in_merge\\[0\\]
 ECO_TRIAL_MODE ?= plain
 
-.PHONY: eco eco-source eco-synth eco-trial eco-cone eco-route eco-final eco-gds eco-checks eco-handoff eco-measure
+.PHONY: eco eco-source eco-synth eco-trial eco-cone eco-route eco-final eco-gds eco-checks eco-handoff eco-measure eco-measure-merge
 
 # Patched sources
 $(STAMPS)/eco_source.sha256: FORCE
@@ -169,15 +169,26 @@ MEASURE_ONLY ?= coverage mutants
 ECO_EMPTY :=
 ECO_COMMA := ,
 
-eco-measure: $(ECO_SRC)/patched
+$(ECO_MEASURE)/design.json: eco/design.json
 	@mkdir -p $(ECO_MEASURE) $(ECO_LOGS)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = design["bench"]["plusargs"]; \
 	  assert runs.count("+test=lane_hang") == 1, "no single lane_hang run in " + sys.argv[1]; \
 	  runs[runs.index("+test=lane_hang")] = "+test=lane_hang +no_firmware_watch"; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' eco/design.json $(ECO_MEASURE)/design.json
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+eco-measure: $(ECO_SRC)/patched $(ECO_MEASURE)/design.json
 	-signoff run signoff/$(DESIGN)_eco.toml --only $(subst $(ECO_EMPTY) $(ECO_EMPTY),$(ECO_COMMA),$(strip $(MEASURE_ONLY))) \
 	  -j $(ECO_MEASURE_JOBS) -D design_file=$(ECO_MEASURE)/design.json --out $(ECO_MEASURE)/signoff \
 	  > $(ECO_LOGS)/measure.log 2>&1
 	@tail -n 4 $(ECO_LOGS)/measure.log
 	python3 eco/measure.py $(ECO_MEASURE)/signoff/report.json $(MEASURE_ONLY) > $(ECO_MEASURE)/measure.rpt; \
 	  status=$$?; cat $(ECO_MEASURE)/measure.rpt; exit $$status
+
+# The same bench against mutants drawn in the merge alone (signoff/merbabu_pcc_eco_merge.toml), where the stall
+# timer is: sign-off's draw over all modules gave the stall timer no mutant in run measure-q. No sign-off.
+eco-measure-merge: $(ECO_SRC)/patched $(ECO_MEASURE)/design.json
+	-signoff run signoff/$(DESIGN)_eco_merge.toml --only mutants -j $(ECO_MEASURE_JOBS) \
+	  --out $(ECO_MEASURE)/merge > $(ECO_LOGS)/measure_merge.log 2>&1
+	@tail -n 8 $(ECO_LOGS)/measure_merge.log
+	python3 eco/measure.py $(ECO_MEASURE)/merge/report.json mutants > $(ECO_MEASURE)/measure_merge.rpt; \
+	  status=$$?; cat $(ECO_MEASURE)/measure_merge.rpt; exit $$status

@@ -219,4 +219,65 @@ and reports pass, port timing agrees with the flat design, and ``eco/compare_abs
 against scan_clk's 19.70 and 22.00 fF (release 1.0: 262.60 and 209.40 fF).
 
 Run release-eco-p, ``signoff run signoff/merbabu_pcc_eco.toml -j 6 --release`` on clean-p's checkout and
-database, started at 14:14 UTC and had not ended when this record was written; it has no verdict here.
+database, started at 14:14 UTC and was ended by the session's stop before it gave a verdict. Run release-eco-q
+below takes its place.
+
+Run eco-q: release 1.0 and the ECO rebuilt on a new machine
+-----------------------------------------------------------
+
+``make gds THREADS=10`` (16:46 to 17:51 UTC) and then ``make eco THREADS=10`` (17:51 to 18:40 UTC) in the working
+copy at commit 88d2ac0, whose RTL, stage scripts and ECO scripts are those of run clean-p; the bench patch differs
+only by the +no_firmware_watch plusarg below, which no sign-off run passes. The swept cells carry the names that
+``[frozen]`` lists (``_37128_`` and the others), and the patch stage's report equals clean-p's: 666 added, 14
+removed, 0 resized, 0 moved, 951 nets routed again.
+
+Run measure-q: coverage and mutants of release 1.1 beside sign-off
+------------------------------------------------------------------
+
+``make eco-measure ECO_MEASURE_JOBS=4`` (16:58 to 18:55 UTC, commit 88d2ac0's files). Sign-off's coverage and
+mutant checks ran on ``eco/design.json`` with one change: the lane_hang run passes ``+no_firmware_watch``, which
+leaves out release 1.0's firmware watch, the listed miss, and nothing else. It is no sign-off and the pending rows
+stay. ``eco/measure.py`` counts every item but the stale pending rows, and failed on a report without the
+coverage check (``eco-measure: FAIL: coverage was not run``) before it was used.
+
+.. code-block:: text
+
+   coverage: pass  lines: 99.022 % (at least 90), 911 of 920 covered
+   coverage: pass  branches: 97.796 % (at least 90), 355 of 363 covered
+   mutants: pass  all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   mutants: pass  control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   eco-measure: PASS (coverage, mutants; no sign-off)
+
+The uncovered lines and branches are all in release 1.0's code: in the merge, START's new choice when the first
+holder is reset and rule 2's arm for no lane showing next_frame (``verilator_coverage --annotate`` on the run's
+data), and the wait timer's count at its end, a bank's saturation, the weight table's clamp and the ring node's
+default branch. None is in the stall timer. The survivors are
+release 1.0's (12, 92 and 98, argued in the design review). No mutant of this draw fell in the stall timer.
+
+Run measure-merge-q: mutants drawn in the merge alone
+-----------------------------------------------------
+
+``make eco-measure-merge ECO_MEASURE_JOBS=4`` (19:27 to 19:40 UTC): the same bench against
+``signoff/merbabu_pcc_eco_merge.toml``, which keeps every module below the top but ``pcc_merge`` as written, so
+that the draw falls in the merge. No sign-off. Eight keep rows name modules that the design holds only inside
+kept modules or not at all, which sign-off fails as unmatched; they change no draw.
+
+.. code-block:: text
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   pass control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+Two of the twelve survivors are in the stall timer's evidence compare (``frame_is_ahead``):
+
+- Survivor 8, next_frame bit 13 stuck at 1 in lane 2's compare (``_0651_`` is lane 2's head word in the mutated
+  netlist), which hides every marker ahead of next_frame on lane 2. The bench gives the evidence only on lane 0:
+  lane_hang stops lane 1 with lane 0 waiting, at the ports and in test mode, and no run stops the merge with lane
+  2 or 3 waiting. This is a weakness of the bench, open.
+- Survivor 11, bit 12 of the distance stuck at 1 in one lane's compare, takes a marker equal to next_frame as
+  ahead. A lane out of the merge holds such a marker and does not discard it, so the evidence needs the same
+  lane to discard it, which it does not. Not proved; open as a survivor.
+
+The other ten are in release 1.0's merge logic, which release 1.0's draw over all modules did not reach: survivors
+92 and 98 of the design review (90 and 91 here), and 9, 14, 20, 25, 30, 104, 105 and 110 (next_frame, last_shot,
+the shot compare, the word select and frame_first without its reset). Release 1.0's bench can't change, and
+release 1.1's bench has no new run for them; they are listed in the design review as open.

@@ -64,7 +64,7 @@ again; the two count buffers and nets differently. Release 1.0's sign-off in tha
 | electrical (fanout, slew, capacitance) | pass, 19 of 19 |
 | LVS, DRC with the kit's extra rules, antenna, routing, IR, power, crossings, clocks, goals | pass |
 | bench, gatesim | every run passes but lane_hang (listed miss below), which also fails gatesim on both netlists |
-| coverage, mutants | not judged: both stop on lane_hang failing with no mutant on |
+| coverage, mutants | not judged: both stop on lane_hang failing with no mutant on. Beside sign-off, `make eco-measure` ran sign-off's two checks with lane_hang's firmware watch left out (run measure-q, no sign-off): lines 99.02%, branches 97.80%, mutants 29 of 30 and 18 of 20, none drawn in the stall timer. `make eco-measure-merge` drew in the merge alone (run measure-merge-q): 23 of 30 (under the bar of 26) and 15 of 20, with two survivors in the stall timer's evidence compare (below) |
 | four-state, scan shift (13 chains), clock tree and Gray-bus reports (`make eco-checks`) | pass |
 | floorplan and scan targets (`make eco-checks`) | fail on utilization only: 56.0% on the routed database against the placement's 52% target (release 1.0's routed database: 55.8%) |
 
@@ -96,7 +96,12 @@ Known misses of release 1.1:
   enable (design review, case E3). Only a timer longer than firmware's reaction would leave the stopped lane for
   the watch to find, against the recovery bound that the ECO sets. The integration notes tell firmware to drop
   the watch or to act only with no flag in STATUS. While the run fails, sign-off judges neither coverage nor
-  mutants of release 1.1.
+  mutants of release 1.1; the measures beside it are in the table above and in `runs/eco_route.rst`.
+- The bench gives the stall timer's evidence only on lane 0: lane_hang stops lane 1 while lane 0 waits, at the
+  ports and in test mode. A mutant that hides every marker ahead of next_frame on lane 2 (survivor 8 of run
+  measure-merge-q) survives, and so does one that takes a marker equal to next_frame as ahead in one lane's
+  compare (survivor 11). Ten more survivors of that draw lie in release 1.0's merge logic (design review, section
+  Known weaknesses). No better test was written for them in this release.
 - The patch is 1.5% of the start database's 43,648 cells in run clean-p (664 added), above the 1% at which the
   ECO was to stop and record why: 443 gates of new logic (the four 14-bit compares of
   frame numbers ahead of next_frame take about half), 14 registers, and the buffers that isolate reused nets,
@@ -172,6 +177,8 @@ Open in both:
   OPEN on bench run lane_hang's listed miss. Release 1.1's coverage and mutants can't be judged while
   lane_hang fails on the RTL (runs so-eco-c and clean-p), so CI keeps release 1.0's, against the ECO's request to replace
   them. The CI of commit eb2bedc, the first with this form, passed in 1,857 s (31 minutes) on the CI machine.
+  `make eco-measure` gives the figures beside sign-off, but its coverage build alone took about 110 minutes
+  (run measure-q), too long for CI.
 
 `signoff/pending` lists release 1.1's misses that runs so-eco-c and clean-p showed, each with its figure.
 
@@ -187,6 +194,7 @@ Open in both:
 | `make signoff` | release 1.0 to GDS and release 1.1's ECO, then `signoff run` on both configurations, every group and both modes, and the project's checks, reports, four-state and scan shift simulations (about 70 minutes after the GDS) |
 | `make eco` | release 1.1: the patched sources, their synthesis, the routing trial, the register comparison, the patch on release 1.0's database, the final database and GDS, in `build/merbabu_pcc_eco/` |
 | `make eco-checks` | four-state, scan shift, floorplan and scan targets, clock tree and Gray-bus reports on release 1.1 |
+| `make eco-measure`, `make eco-measure-merge` | release 1.1's coverage and mutants, and mutants drawn in the merge alone, through `signoff` on a copy of the design file whose lane_hang run leaves out release 1.0's firmware watch; no sign-off (about two hours for the first and 13 minutes for the second at ECO_MEASURE_JOBS=4, runs measure-q and measure-merge-q) |
 | `make eco-handoff RUN=name` | release 1.1's views and their check and reports in `build/merbabu_pcc_eco/handoff/`, and `eco/compare_abstract.py`: the abstract's outline and pins against release 1.0's, and core_rst_n's capacitance against the other inputs' |
 | `make report-clock-tree report-gray-bus` | skew and insertion per domain, and the eight Gray buses, at both corners |
 | `make model` | the Murphi models (not in CI; installs `rumur` with `make model-tools`) |
