@@ -234,11 +234,12 @@ found. Each row gives the rule or the step that now covers it.
        ``make eco-measure`` runs sign-off's coverage and mutants with lane_hang's firmware watch left out, as a
        measure and no sign-off: lines 99.02%, branches 97.80%, mutants 29 of 30 and 18 of 20 (run measure-q),
        with no mutant drawn in the stall timer. Drawn in the merge alone (``make eco-measure-merge``, run
-       measure-merge-q) the bench caught 23 of 30, under the bar of 26, and 15 of 20. Two survivors are in the
-       stall timer's evidence compare, on lanes that no run stops the merge with (below, Known weaknesses).
+       measure-merge-q) the bench caught 23 of 30, under the bar of 26, and 15 of 20, and 24 of 30 once
+       lane_hang's test-mode part moved to lanes 2 and 3 (run measure-merge-r). One survivor is in the stall
+       timer's evidence compare (below, Known weaknesses).
        The coverage build takes about 110 minutes, too long for CI.
-     - ``make ci`` (ci-signoff); ``signoff/pending`` rows coverage and mutants; runs measure-q and
-       measure-merge-q
+     - ``make ci`` (ci-signoff); ``signoff/pending`` rows coverage and mutants; runs measure-q,
+       measure-merge-q and measure-merge-r
 
 Known weaknesses
 ================
@@ -266,17 +267,18 @@ showed the fix.
      - bench run lane_hang on release 1.1
      - open; a consequence of the restart with pop unchanged. The integration notes tell firmware to drop the
        watch or to act only with no flag in STATUS
-   * - The bench gives the stall timer's evidence only on lane 0, the waiting lane of lane_hang at the ports and
-       in test mode. A mutant that hides every marker ahead of next_frame in lane 2's compare survives
-       (survivor 8), and so does bit 12 of one lane's distance stuck at 1 (survivor 11), which takes a marker
+   * - The bench gave the stall timer's evidence only on lane 0, the waiting lane of lane_hang at the ports and
+       in test mode. A mutant that hid every marker ahead of next_frame in lane 2's compare survived
+       (survivor 8). Bit 12 of one lane's distance stuck at 1 (survivor 11) survives; it takes a marker
        equal to next_frame as ahead; a lane holds such a marker and does not discard it, so it is expected to
        change nothing, but that is not proved. Drawn in the merge alone, ten more survivors lie in release 1.0's
        merge logic, which the draw over all modules had not reached: 9, 14, 20, 25, 30, 104, 105 and 110
        (next_frame and last_shot bits, the shot compare, the word select, frame_first without its reset) and
        the two argued below (92 and 98, numbered 90 and 91 in that draw).
      - ``make eco-measure-merge``, run measure-merge-q (23 of 30 and 15 of 20; no sign-off)
-     - open. A test-mode hang with lanes 2 and 3 in the roles of lanes 0 and 1 would reach survivor 8; no run
-       was written for it or for the others in release 1.1
+     - survivor 8 caught: lane_hang's test-mode part now stops lane 3 while lane 2 waits, and run
+       measure-merge-r, the same draw, caught 24 of 30. Lanes 1 and 3 are never the waiting lane. Survivor 11
+       and the ten in release 1.0's logic are open, with no better test in release 1.1
    * - A lost shot marker goes unflagged when the only other lane is reset, stops or loses the same marker
        before the two are compared. The word format gives the merge nothing else to compare.
      - lane model, two events a run

@@ -372,7 +372,7 @@ index 7def47e..03f568f 100644
              ADDRESS_CODE_INDEX: register_value = {24'd0, code_index};
              ADDRESS_WEIGHT_INDEX: register_value = {26'd0, weight_index};
 diff --git a/tb/merbabu_pcc_tb.sv b/tb/merbabu_pcc_tb.sv
-index db72534..b5d0f66 100644
+index db72534..70db7c9 100644
 --- a/tb/merbabu_pcc_tb.sv
 +++ b/tb/merbabu_pcc_tb.sv
 @@ -168,7 +168,7 @@ module merbabu_pcc_tb;
@@ -598,7 +598,7 @@ index db72534..b5d0f66 100644
  
      // Frame B: lane 0 in reset from shot 2 until just after its frame marker, lane 1 silent from shot 4 on. The
      // reset comes 260 ns after lane 0's shot marker 2, beyond the 250 ns in which a reset may still catch a word,
-@@ -2367,45 +2441,211 @@ module merbabu_pcc_tb;
+@@ -2367,45 +2441,222 @@ module merbabu_pcc_tb;
      skew = '{0, 1, 0, 2};
      time_ps = build_frame(time_ps, number, 8, 24, 0, skew, 8);
      number++;
@@ -683,11 +683,12 @@ index db72534..b5d0f66 100644
 +    end_ps = hang_test_mode(ring_time_next() + 3 * US, number);
 +  endfunction
 +
-+  // The stall timer to the edge in test mode, where every lane runs on scan_clk. Lanes 2 and 3 stay in reset. In
-+  // frame T2 lane 0 is reset and released after its marker, and lane 1 stops before its own, as above. A word of
-+  // lane 1 on its pins 150 edges after lane 0's marker T3 is on its own clears the timer. That is one edge more
-+  // than the wait timeout gives a late marker, because lane 0's marker counts only from its compare. A word 151
-+  // edges after lane 0's marker T4 comes too late: lane 1 leaves and the block restarts, and lane 0 joins on T5.
++  // The stall timer to the edge in test mode, where every lane runs on scan_clk, with lanes 2 and 3 in the roles
++  // of lanes 0 and 1 at the ports, so that a second lane's evidence compare is exercised. Lanes 0 and 1 stay in
++  // reset. In frame T2 lane 2 is reset and released after its marker, and lane 3 stops before its own. A word of
++  // lane 3 on its pins 150 edges after lane 2's marker T3 is on its own clears the timer. That is one edge more
++  // than the wait timeout gives a late marker, because lane 2's marker counts only from its compare. A word 151
++  // edges after lane 2's marker T4 comes too late: lane 3 leaves and the block restarts, and lane 2 joins on T5.
 +  // Returns the end of the stimulus.
 +  function automatic longint hang_test_mode(longint start_ps, ref int number);
 +    int release_edge;
@@ -695,15 +696,21 @@ index db72534..b5d0f66 100644
 +    int last_edge;
 +    int marker_edge;
 +    int stall_wait;
++    int wait_lane;
++    int stop_lane;
 +    longint release_ps;
 +    stall_wait = ((lane_depth - 6) * 128) / 30;
++    // Lanes 2 and 3 take the roles that lanes 0 and 1 have at the ports, so that the evidence compare of a
++    // second lane is exercised; lanes 0 and 1 stay in reset.
++    wait_lane = 2;
++    stop_lane = 3;
 +    enter_test_mode(start_ps);
 +    plan_reset(scan_edge_ps(10) + 20 * NS, 5, 1);
 +    release_edge = 40;
 +    release_ps = scan_edge_ps(release_edge) + 20 * NS;
 +    plan_reset(release_ps, 4, 1);
 +    plan_setting(release_ps, CORE_RELEASE, 0, 0);
-+    for (int lane = 0; lane < 2; lane++) begin
++    for (int lane = wait_lane; lane <= stop_lane; lane++) begin
 +      plan_reset(release_ps, lane, 1);
 +      plan_setting(release_ps, LANE_RELEASE, lane, 0);
 +    end
@@ -711,44 +718,48 @@ index db72534..b5d0f66 100644
 +    shadow_weight_index = 0;
 +
 +    // Start-up marker and frame T1
-+    for (int lane = 0; lane < 2; lane++) put_scan_word(lane, release_edge + 40 + lane, frame_word(number));
++    for (int lane = wait_lane; lane <= stop_lane; lane++)
++      put_scan_word(lane, release_edge + 40 + lane - wait_lane, frame_word(number));
 +    number = (number + 1) % 16384;
 +    last_edge = scan_frame(release_edge + 320, number, 2, 6);
 +    number = (number + 1) % 16384;
 +
-+    // T2: lane 0 in reset from its second shot until just after its marker, lane 1 silent from its third shot on
++    // T2: lane 2 in reset from its second shot until just after its marker, lane 3 silent from its third shot on
 +    first_edge = last_edge + 1200;
 +    last_edge = scan_frame(first_edge, number, 3, 6);
 +    number = (number + 1) % 16384;
-+    plan_reset(scan_edge_ps(first_edge + 78) + 20 * NS, 0, 0);
-+    plan_setting(scan_edge_ps(first_edge + 78) + 20 * NS, LANE_RESET, 0, 0);
-+    plan_reset(scan_edge_ps(first_edge + 170) + 20 * NS, 0, 1);
-+    plan_setting(scan_edge_ps(first_edge + 170) + 20 * NS, LANE_RELEASE, 0, 0);
-+    for (int edge_index = first_edge + 114; edge_index <= last_edge; edge_index++) put_scan_word(1, edge_index, 16'h0000);
++    // scan_frame starts lane n's words 2n edges after lane 0's
++    plan_reset(scan_edge_ps(first_edge + 78 + 2 * wait_lane) + 20 * NS, wait_lane, 0);
++    plan_setting(scan_edge_ps(first_edge + 78 + 2 * wait_lane) + 20 * NS, LANE_RESET, wait_lane, 0);
++    plan_reset(scan_edge_ps(first_edge + 170 + 2 * wait_lane) + 20 * NS, wait_lane, 1);
++    plan_setting(scan_edge_ps(first_edge + 170 + 2 * wait_lane) + 20 * NS, LANE_RELEASE, wait_lane, 0);
++    for (int edge_index = first_edge + 112 + 2 * stop_lane; edge_index <= last_edge; edge_index++)
++      put_scan_word(stop_lane, edge_index, 16'h0000);
 +
-+    // T3 on lane 0 alone; lane 1's word on the last edge that keeps the merge
++    // T3 on lane 2 alone; lane 3's word on the last edge that keeps the merge
 +    marker_edge = last_edge + 300;
-+    put_scan_word(0, marker_edge - 8, shot_word(next_shot, code_indices[0]));
-+    put_scan_word(0, marker_edge, frame_word(number));
++    put_scan_word(wait_lane, marker_edge - 8, shot_word(next_shot, code_indices[0]));
++    put_scan_word(wait_lane, marker_edge, frame_word(number));
 +    number = (number + 1) % 16384;
-+    put_scan_word(1, marker_edge + stall_wait + 1, blind_photon());
-+    scan_packet(marker_edge + stall_wait + 40, {2'b00, NODE_ID}, ADDRESS_STATUS, 32'h0, ACK_MUST, 1, 32'h0000_1200,
-+                "STATUS after lane 1's word on the last edge", 32'h0000_FFFF);
++    put_scan_word(stop_lane, marker_edge + stall_wait + 1, blind_photon());
++    scan_packet(marker_edge + stall_wait + 40, {2'b00, NODE_ID}, ADDRESS_STATUS, 32'h0, ACK_MUST, 1, 32'h0000_1000 | (1 << (8 + stop_lane)),
++                "STATUS after lane 3's word on the last edge", 32'h0000_FFFF);
 +
-+    // T4 on lane 0 alone; lane 1's word one edge too late
++    // T4 on lane 2 alone; lane 3's word one edge too late
 +    marker_edge += 400;
-+    put_scan_word(0, marker_edge, frame_word(number));
++    put_scan_word(wait_lane, marker_edge, frame_word(number));
 +    number = (number + 1) % 16384;
-+    put_scan_word(1, marker_edge + stall_wait + 2, blind_photon());
-+    scan_packet(marker_edge + stall_wait + 40, {2'b00, NODE_ID}, ADDRESS_STATUS, 32'h0, ACK_MUST, 1, 32'h0000_C020,
-+                "STATUS after lane 1's word an edge too late", 32'h0000_FFFF);
++    put_scan_word(stop_lane, marker_edge + stall_wait + 2, blind_photon());
++    scan_packet(marker_edge + stall_wait + 40, {2'b00, NODE_ID}, ADDRESS_STATUS, 32'h0, ACK_MUST, 1, 32'h0000_C000 | (1 << (4 + stop_lane)),
++                "STATUS after lane 3's word an edge too late", 32'h0000_FFFF);
 +
-+    // T5 held after the sweep, lane 0 joins MARKER_WAIT edges later, and T6 is read out as the first frame
++    // T5 held after the sweep, lane 2 joins MARKER_WAIT edges later, and T6 is read out as the first frame
 +    marker_edge += 500;
-+    put_scan_word(0, marker_edge, frame_word(number));
++    put_scan_word(wait_lane, marker_edge, frame_word(number));
 +    number = (number + 1) % 16384;
-+    scan_packet(marker_edge + stall_wait + 40, {2'b00, NODE_ID}, ADDRESS_STATUS, 32'h0, ACK_MUST, 1, 32'h0000_9120,
-+                "STATUS after lane 0 joins on T5", 32'h0000_FFFF);
++    scan_packet(marker_edge + stall_wait + 40, {2'b00, NODE_ID}, ADDRESS_STATUS, 32'h0, ACK_MUST, 1,
++                32'h0000_9000 | (1 << (8 + wait_lane)) | (1 << (4 + stop_lane)),
++                "STATUS after lane 2 joins on T5", 32'h0000_FFFF);
 +    last_edge = scan_frame(marker_edge + 400, number, 2, 6);
 +    number = (number + 1) % 16384;
 +    return scan_edge_ps(last_edge + 1300);
@@ -841,7 +852,7 @@ index db72534..b5d0f66 100644
    endfunction
  
    //==========================================================================================================
-@@ -2431,6 +2671,16 @@ module merbabu_pcc_tb;
+@@ -2431,6 +2682,16 @@ module merbabu_pcc_tb;
        if (!found) fail($sformatf("no readout in test mode ended with its last beat on scan_clk edge %0d, the rejoin's (last beats on%s)",
                                   rejoin_last_beat, edges));
      end

@@ -281,3 +281,22 @@ The other ten are in release 1.0's merge logic, which release 1.0's draw over al
 92 and 98 of the design review (90 and 91 here), and 9, 14, 20, 25, 30, 104, 105 and 110 (next_frame, last_shot,
 the shot compare, the word select and frame_first without its reset). Release 1.0's bench can't change, and
 release 1.1's bench has no new run for them; they are listed in the design review as open.
+
+Run measure-merge-r: lane_hang's test-mode part on lanes 2 and 3
+----------------------------------------------------------------
+
+Bench run lane_hang's test-mode part (``hang_test_mode`` in the patched bench) now releases lanes 2 and 3 and
+gives them the roles that lanes 0 and 1 had, with the same edges counted from each lane's own words and the
+STATUS values moved to those lanes' bits (0x00001800, 0x0000C080 and 0x00009480). The part at the ports keeps
+lanes 0 and 1. On a copy of the sources patched with that bench, ``signoff run signoff/merbabu_pcc_eco.toml
+--only bench -j 4`` with the measure's design file passed every run (lane_hang with its firmware watch left out;
+the stale pending row of lane_hang failed as expected), and ``signoff run signoff/merbabu_pcc_eco_merge.toml
+--only mutants -j 4`` on it (20:33 to 20:45 UTC; the eight unmatched keep rows removed, which moved no draw):
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   pass control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+   8,all,caught,"test=lane_hang,no_firmware_watch", ... merge.next_frame[13] stuck at 1 in 'number - expected'
+
+Survivor 11 and the ten in release 1.0's logic survive as before.

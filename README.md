@@ -64,7 +64,7 @@ again; the two count buffers and nets differently. Release 1.0's sign-off in tha
 | electrical (fanout, slew, capacitance) | pass, 19 of 19 |
 | LVS, DRC with the kit's extra rules, antenna, routing, IR, power, crossings, clocks, goals | pass |
 | bench, gatesim | every run passes but lane_hang (listed miss below), which also fails gatesim on both netlists |
-| coverage, mutants | not judged: both stop on lane_hang failing with no mutant on. Beside sign-off, `make eco-measure` ran sign-off's two checks with lane_hang's firmware watch left out (run measure-q, no sign-off): lines 99.02%, branches 97.80%, mutants 29 of 30 and 18 of 20, none drawn in the stall timer. `make eco-measure-merge` drew in the merge alone (run measure-merge-q): 23 of 30 (under the bar of 26) and 15 of 20, with two survivors in the stall timer's evidence compare (below) |
+| coverage, mutants | not judged: both stop on lane_hang failing with no mutant on. Beside sign-off, `make eco-measure` ran sign-off's two checks with lane_hang's firmware watch left out (run measure-q, no sign-off): lines 99.02%, branches 97.80%, mutants 29 of 30 and 18 of 20, none drawn in the stall timer. `make eco-measure-merge` drew in the merge alone (run measure-merge-q): 23 of 30 (under the bar of 26) and 15 of 20, with two survivors in the stall timer's evidence compare. With lane_hang's test-mode part moved to lanes 2 and 3 (run measure-merge-r) the same draw caught 24 of 30, survivor 8 among them (below) |
 | four-state, scan shift (13 chains), clock tree and Gray-bus reports (`make eco-checks`) | pass |
 | floorplan and scan targets (`make eco-checks`) | fail on utilization only: 56.0% on the routed database against the placement's 52% target (release 1.0's routed database: 55.8%) |
 
@@ -97,11 +97,13 @@ Known misses of release 1.1:
   the watch to find, against the recovery bound that the ECO sets. The integration notes tell firmware to drop
   the watch or to act only with no flag in STATUS. While the run fails, sign-off judges neither coverage nor
   mutants of release 1.1; the measures beside it are in the table above and in `runs/eco_route.rst`.
-- The bench gives the stall timer's evidence only on lane 0: lane_hang stops lane 1 while lane 0 waits, at the
-  ports and in test mode. A mutant that hides every marker ahead of next_frame on lane 2 (survivor 8 of run
-  measure-merge-q) survives, and so does one that takes a marker equal to next_frame as ahead in one lane's
-  compare (survivor 11). Ten more survivors of that draw lie in release 1.0's merge logic (design review, section
-  Known weaknesses). No better test was written for them in this release.
+- Run measure-merge-q found that the bench gave the stall timer's evidence only on lane 0: a mutant that hid
+  every marker ahead of next_frame on lane 2 survived (survivor 8). Bench run lane_hang's test-mode part now
+  stops lane 3 while lane 2 waits, in place of lanes 1 and 0, which the part at the ports keeps; it is the only
+  check of release 1.1's bench that changed, and run measure-merge-r catches survivor 8 with it. Lanes 1 and 3
+  are still never the waiting lane. Survivor 11, which takes a marker equal to next_frame as ahead in one lane's
+  compare, survives, and ten more survivors of that draw lie in release 1.0's merge logic (design review,
+  section Known weaknesses); no better test was written for them.
 - The patch is 1.5% of the start database's 43,648 cells in run clean-p (664 added), above the 1% at which the
   ECO was to stop and record why: 443 gates of new logic (the four 14-bit compares of
   frame numbers ahead of next_frame take about half), 14 registers, and the buffers that isolate reused nets,
