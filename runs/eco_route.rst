@@ -300,3 +300,24 @@ the stale pending row of lane_hang failed as expected), and ``signoff run signof
    8,all,caught,"test=lane_hang,no_firmware_watch", ... merge.next_frame[13] stuck at 1 in 'number - expected'
 
 Survivor 11 and the ten in release 1.0's logic survive as before.
+
+Run release-eco-q: the release bars on the ECO
+----------------------------------------------
+
+``signoff run signoff/merbabu_pcc_eco.toml --release -j 10`` on run eco-q's databases, with commit 58d9fa5's
+bench (lane_hang's test-mode part still on lanes 0 and 1), 18:41 to 20:55 UTC. The release bars allow no open
+item, so lane_hang's listed miss and the two checks behind it fail:
+
+.. code-block:: text
+
+   SIGNOFF FAIL merbabu_pcc_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim;
+       not applicable: rebuilt, levels, faults
+   PASS  lock, design, size, structure, antenna, grid, parasitics, electrical (19 of 19), slack (42 of 42),
+         corners, equiv (6 of 6), frozen (7 of 7), crossings, lvs, placement, routing, macros, drc, constrained,
+         clocks, exceptions, sdc, power, rtl, ir, goals (3 of 3), record (16 of 16)
+   FAIL  bench, gatesim (lane_hang on both netlists); ERROR coverage and mutants (lane_hang fails on the RTL)
+
+Every recorded figure equals run clean-p's (record 16 of 16): frozen cells_added 664, cells_removed 14,
+cells_resized 0, cells_moved 0, nets_rerouted 1,212; worst setup +0.199 ns and hold +0.068 ns, IR drop 1.64 mV.
+The DRC at release runs the main rules only (the kit's extra rules are left out above 10,000 cells) and passed.
+

@@ -58,3 +58,8 @@ so-eco-e,4270963 (eco-e's database),41,signoff on the ECO configuration (stopped
 handoff-eco-e,29315fb (eco-e's database),41,hand-off views of the ECO,,,,,,,,,views check and reports pass; abstract outline and 194 pins equal to 1.0; core_rst_n 5.00 fF slow (1.0 262.60)
 clean-p,09f1bac (clean checkout),41,make signoff SIGNOFF_FLAGS=--record THREADS=10: release 1.0 and release 1.1,0.199 (1.1 func slow),0,0.068 (1.1 func fast),,0,916648,56.0 (routed),51.0,1.0 SIGNOFF PASS (lock N/A); 1.1 SIGNOFF OPEN: bench gatesim coverage mutants on lane_hang's listed miss; frozen equiv slack pass; added 664 removed 14 resized 0 moved 0 rerouted 1212
 handoff-eco-p,09f1bac (clean-p's database),41,hand-off views of the ECO,,,,,,,,,views check 1098 results and reports pass; abstract outline and 194 pins equal to 1.0; core_rst_n 5.00 fF slow (1.0 262.60)
+eco-q,88d2ac0,41,make gds THREADS=10 then make eco THREADS=10 on a new machine,,,,,,,,,patch report equals clean-p's: added 666 removed 14 resized 0 moved 0 nets routed again 951; swept cells carry the names [frozen] lists
+measure-q,88d2ac0 (eco-q's sources),41,make eco-measure ECO_MEASURE_JOBS=4: coverage and mutants with lane_hang's firmware watch left out (no sign-off),,,,,,,,,lines 99.02% branches 97.80%; mutants 29 of 30 and 18 of 20 (survivors 12 92 98); none drawn in the stall timer; 117 minutes
+measure-merge-q,58d9fa5,41,make eco-measure-merge ECO_MEASURE_JOBS=4: mutants drawn in the merge alone (no sign-off),,,,,,,,,23 of 30 (bar 26) and 15 of 20; survivors 8 and 11 in the stall timer's evidence compare and ten in release 1.0's merge logic; 13 minutes
+measure-merge-r,d258680 (sources patched outside the build folder),41,the merge measure with lane_hang's test-mode part on lanes 2 and 3 (no sign-off),,,,,,,,,24 of 30 and 15 of 20; survivor 8 caught by lane_hang; 12 minutes
+release-eco-q,58d9fa5 (eco-q's databases),41,signoff --release -j 10 on the ECO configuration,0.199 (func slow),0.000,0.068 (func fast),,0,,,,SIGNOFF FAIL: 27 passed; bench gatesim coverage mutants fail on lane_hang's listed miss; frozen 7/7 equiv 6/6 slack 42/42 record 16/16 with clean-p's figures; 134 minutes

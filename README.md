@@ -21,7 +21,7 @@ state of its sign-off.
 | release | commit | what it is | sign-off |
 |---|---|---|---|
 | 1.0 | 4a9c829 | the frozen RTL (LANE_DEPTH 41) from synthesis to GDS | run clean-n: SIGNOFF PASS, 29 passed; run release-n (`--release`): SIGNOFF PASS, 30 passed |
-| 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`, commit 09f1bac, patch scripts of 29315fb) | not signed off: run clean-p (clean checkout) ends in SIGNOFF OPEN, 25 passed, with bench run lane_hang's listed miss open and coverage and mutants unjudged behind it (below); release 1.0 in the same run: SIGNOFF PASS, 28 passed |
+| 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database (`eco/`, commit 09f1bac, patch scripts of 29315fb) | not signed off: run clean-p (clean checkout) ends in SIGNOFF OPEN, 25 passed, with bench run lane_hang's listed miss open and coverage and mutants unjudged behind it (below); release 1.0 in the same run: SIGNOFF PASS, 28 passed; run release-eco-q (`--release`): SIGNOFF FAIL, 27 passed, on the same miss |
 
 The tag `v1.0` is not in the repository; releases are named by commit.
 
@@ -82,8 +82,12 @@ Worst setup and hold slack (ns) per mode and corner, both from run clean-p:
 Clock slew is 146.813 ps (limit 150), clock skew 0.680 ns and port skew 0.435 ns, IR drop 1.64 mV, with 0 DRC and
 0 router violations. The hand-off of the ECO database (run handoff-eco-p, on run clean-p's database)
 found the abstract's outline and its 194 pins equal to release 1.0's, and core_rst_n at 5.00 fF at the slow
-corner (release 1.0: 262.60 fF) against at most 19.70 fF for the other inputs. `signoff run --release` on the
-ECO configuration was started on clean-p's database; its result is in `runs/eco_route.rst` only if it ended.
+corner (release 1.0: 262.60 fF) against at most 19.70 fF for the other inputs. Run release-eco-q, `signoff run
+signoff/merbabu_pcc_eco.toml --release -j 10` on a rebuild of the same databases on a new machine (run eco-q, with
+the patch stage's figures of clean-p), ended in `SIGNOFF FAIL merbabu_pcc_eco (not signed off): 27 passed;
+failed: bench, coverage, mutants, gatesim`: the release bars admit no pending row, and all four fail on
+lane_hang's listed miss. Frozen, equiv, slack, LVS, DRC and the rest passed, and every recorded figure equalled
+clean-p's (record 16 of 16).
 
 Known misses of release 1.1:
 
