@@ -301,6 +301,12 @@ the stale pending row of lane_hang failed as expected), and ``signoff run signof
 
 Survivor 11 and the ten in release 1.0's logic survive as before.
 
+Run bench-eco-r, ``signoff run signoff/merbabu_pcc_eco.toml --only lock,design,bench -j 8`` on commit
+d258680's patched sources (the group that ``make ci`` runs for release 1.1), 20:56 to 21:09 UTC: lock and design
+pass, bench is OPEN with 20 of 21 items passed, and lane_hang fails only on release 1.0's firmware watch
+(``firmware watch 3: FRAME 00011389 has not moved for two frame periods and STATUS reads 00009120``), as before
+the change. No gate-level run and no sign-off of every group has been made with this bench.
+
 Run release-eco-q: the release bars on the ECO
 ----------------------------------------------
 

@@ -63,3 +63,4 @@ measure-q,88d2ac0 (eco-q's sources),41,make eco-measure ECO_MEASURE_JOBS=4: cove
 measure-merge-q,58d9fa5,41,make eco-measure-merge ECO_MEASURE_JOBS=4: mutants drawn in the merge alone (no sign-off),,,,,,,,,23 of 30 (bar 26) and 15 of 20; survivors 8 and 11 in the stall timer's evidence compare and ten in release 1.0's merge logic; 13 minutes
 measure-merge-r,d258680 (sources patched outside the build folder),41,the merge measure with lane_hang's test-mode part on lanes 2 and 3 (no sign-off),,,,,,,,,24 of 30 and 15 of 20; survivor 8 caught by lane_hang; 12 minutes
 release-eco-q,58d9fa5 (eco-q's databases),41,signoff --release -j 10 on the ECO configuration,0.199 (func slow),0.000,0.068 (func fast),,0,,,,SIGNOFF FAIL: 27 passed; bench gatesim coverage mutants fail on lane_hang's listed miss; frozen 7/7 equiv 6/6 slack 42/42 record 16/16 with clean-p's figures; 134 minutes
+bench-eco-r,d258680,41,signoff --only lock design bench -j 8 on the ECO configuration,,,,,,,,,lock and design pass; bench OPEN 20 of 21: lane_hang fails only on release 1.0 firmware watch (listed miss); 13 minutes
