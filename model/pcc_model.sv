@@ -347,8 +347,6 @@ package pcc_model;
         hold_ps[lane] = NEVER;
         count_low[lane] = 0;
         count_high[lane] = 0;
-        drop_mark_ps[lane] = -NEVER;
-        drop_mark_unsure_ps[lane] = -NEVER;
       end
       current = new();
       start_times.push_back(time_ps);
@@ -398,12 +396,12 @@ package pcc_model;
 
       if (!lane_enable[lane]) return;
 
-      // Full buffer
+      // Full buffer. A drop in START sets no sticky flag but is counted for the first frame.
       occupancy = queue[lane].size();
       if (occupancy >= lane_depth + full_extra_words) begin
+        drop_mark_ps[lane] = arrival.time_ps;
         if (running) begin
           frame_overrun[lane] = 1;
-          drop_mark_ps[lane] = arrival.time_ps;
           sticky.time_ps = arrival.time_ps;
           sticky.lane = lane;
           sticky.overrun = 1;
@@ -414,9 +412,9 @@ package pcc_model;
       end
       if (occupancy >= lane_depth - full_unsure_words) begin
         entry.unsure = 1;
+        drop_mark_unsure_ps[lane] = arrival.time_ps;
         if (running) begin
           frame_overrun_unsure[lane] = 1;
-          drop_mark_unsure_ps[lane] = arrival.time_ps;
           sticky.time_ps = arrival.time_ps;
           sticky.lane = lane;
           sticky.overrun = 1;
@@ -693,6 +691,8 @@ package pcc_model;
       longint first_hold;
       int number;
       bit same;
+      bit [3:0] carry;
+      bit [3:0] carry_unsure;
       changed = 0;
       eligible_lanes = 0;
       holding = 0;
@@ -740,7 +740,11 @@ package pcc_model;
         number = int'(queue[first_lane][0].word[13:0]);
       end
 
-      // Join
+      // Join. Words that were ahead of a drop and are still queued flag the first frame, as at a frame marker.
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        carry[lane] = queue[lane].size() > 0 && queue[lane][0].time_ps < drop_mark_ps[lane];
+        carry_unsure[lane] = queue[lane].size() > 0 && queue[lane][0].time_ps < drop_mark_unsure_ps[lane];
+      end
       for (int lane = 0; lane < CHANNELS; lane++) begin
         if (holding[lane] && int'(queue[lane][0].word[13:0]) == number) begin
           void'(queue[lane].pop_front());
@@ -762,8 +766,8 @@ package pcc_model;
       for (int lane = 0; lane < CHANNELS; lane++) begin
         frame_out[lane] = !in_merge[lane];
         frame_out_unsure[lane] = 0;
-        frame_overrun[lane] = 0;
-        frame_overrun_unsure[lane] = 0;
+        frame_overrun[lane] = carry[lane];
+        frame_overrun_unsure[lane] = carry_unsure[lane];
       end
       record_merge(time_ps);
       return 1;

@@ -165,7 +165,6 @@ module merbabu_pcc
             .read_gray         (read_gray),
             .clear_acknowledge (clear_acknowledge),
             .pop               (pop[lane]),
-            .running           (running),
             .drop_record       (drop_record[lane]),
             .head_valid        (head_valid[lane]),
             .head_word         (head_word[lane]),

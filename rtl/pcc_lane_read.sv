@@ -21,7 +21,6 @@ module pcc_lane_read
   output logic [POINTER_WIDTH-1:0]   read_gray,
   output logic                       clear_acknowledge,
   input  logic                       pop,
-  input  logic                       running,
   input  logic                       drop_record,
   output logic                       head_valid,
   output logic [15:0]                head_word,
@@ -222,7 +221,7 @@ module pcc_lane_read
       drop_ahead <= '0;
     end else begin
       popped <= pop_head;
-      if (clearing || !running) begin
+      if (clearing) begin
         drop_ahead <= '0;
       end else if (drop_record) begin
         drop_ahead <= held_words;

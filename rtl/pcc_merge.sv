@@ -313,6 +313,8 @@ module pcc_merge #(
             last_frame_next = frame_reference;
             next_frame_next = frame_reference_next;
           end
+          // The lanes with another number discard their marker now, since it may equal the new next_frame
+          pop               = pop | member;
           rejoin_open_next  = 1'b1;
           readout_wait_next = 1'b1;
           frame_capture     = 1'b1;
@@ -451,10 +453,14 @@ module pcc_merge #(
   // A lane that joins while rejoin_open is set has lost no word of the new frame, so its bit is cleared.
   // A drop seen before a frame marker may belong to the frame behind it: the lane counts the words queued
   // ahead of the drop (drop_pending), and a frame that starts before they have gone is flagged too.
+  // Drops in START are counted the same way, because a lane holds its start-up marker with the words behind
+  // it, and the START join takes the count for the first frame. Only drops in RUN set STATUS.overrun.
+  logic [3:0] drop_now;
   logic [3:0] overrun_now;
 
-  assign overrun_now = word_dropped_sync & lane_enable & {4{running}};
-  assign drop_record = overrun_now;
+  assign drop_now    = word_dropped_sync & lane_enable;
+  assign overrun_now = drop_now & {4{running}};
+  assign drop_record = drop_now;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -465,7 +471,7 @@ module pcc_merge #(
       frame_left    <= '0;
       frame_first   <= 1'b0;
     end else if (start_join) begin
-      overrun_frame <= '0;
+      overrun_frame <= drop_now | drop_pending;
       left_frame    <= ~in_merge_next;
       first_frame   <= 1'b1;
     end else if (frame_capture) begin

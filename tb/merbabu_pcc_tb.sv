@@ -212,6 +212,11 @@ module merbabu_pcc_tb;
   int             frame_mismatches[4];
   string          frame_first_mismatch[4];
 
+  // Peak beat flags that a run states itself, by frame number: {first, left, overrun} per channel, under a mask
+  bit [2:0]       stated_flags[int][4];
+  bit [2:0]       stated_mask[int][4];
+  bit             stated_seen[int];
+
   // Figure of the workload
   int     figure_frame;
   longint figure_span_ps[4];
@@ -1016,6 +1021,7 @@ module merbabu_pcc_tb;
     int first_alive;
     frame_beats[beat_index] = data;
     if (beat_index == 0) alive_at_frame_start = alive;
+    if (beat_index % 257 == 256) check_stated_flags(beat_index / 257, data);
     survivors = 0;
     first_alive = -1;
     first_why = "";
@@ -1070,6 +1076,26 @@ module merbabu_pcc_tb;
       frame_index++;
       frames_checked++;
       beat_index = 0;
+    end
+  endfunction
+
+  // Peak flags stated by a run, checked apart from the models
+  function automatic void state_flags(int number, int channel, bit first, bit left, bit overrun, bit [2:0] mask = 3'b111);
+    stated_flags[number][channel] = {first, left, overrun};
+    stated_mask[number][channel] = mask;
+    stated_seen[number] = 0;
+  endfunction
+
+  function automatic void check_stated_flags(int channel, logic [63:0] data);
+    int number;
+    number = int'(data[45:32]);
+    if (!stated_flags.exists(number) || stated_mask[number][channel] == 0) return;
+    stated_seen[number] = 1;
+    if ((data[50:48] ^ stated_flags[number][channel]) & stated_mask[number][channel]) begin
+      $display("ERROR [%s] at %s: frame %0d channel %0d: peak flags first %0d, left %0d, overrun %0d; expected %0d, %0d, %0d under mask %03b",
+               test_name, us(now_ps()), number, channel, data[50], data[49], data[48], stated_flags[number][channel][2],
+               stated_flags[number][channel][1], stated_flags[number][channel][0], stated_mask[number][channel]);
+      errors++;
     end
   endfunction
 
@@ -2029,6 +2055,41 @@ module merbabu_pcc_tb;
 
     time_ps = plain_frames(time_ps, number, 2, 5, 24, 0);
     void'(ring_read(time_ps - 2 * US, ADDRESS_STATUS, CHECK_STATUS, 0, 32'hFFFF_FFFF, "STATUS after marker faults"));
+
+    // Frame N ends with N on lanes 0 and 1 and a corrupted N+1 on lanes 2 and 3. Lanes 0 and 1 pop N, and lanes 2
+    // and 3 leave and discard their marker, so they hold frame N+1's own marker and rejoin with it. Kept, their
+    // marker would equal next_frame and run the wait timer until lanes 0 and 1 left and the deskew restarted.
+    void'(ring_write(time_ps - 1 * US, ADDRESS_STATUS, 32'h0000_00FF, "STATUS clear before rule 2"));
+    skew = '{0, 1, 0, 1};
+    time_ps = build_frame(time_ps, number, 5, 24, 0, skew, 8);
+    for (int lane = 2; lane < 4; lane++) put_word(lane, frame_edges[lane][$], frame_word(number + 1));
+    for (int channel = 0; channel < 4; channel++) begin
+      state_flags(number, channel, 0, channel >= 2, 0);
+      state_flags(number + 1, channel, 0, channel >= 2, 0);
+      state_flags(number + 2, channel, 0, 0, 0);
+    end
+    number++;
+    time_ps += 10 * US + 200 * NS;
+    time_ps = plain_frames(time_ps, number, 2, 5, 24, 0);
+    void'(ring_read(time_ps - 1 * US, ADDRESS_STATUS, CHECK_EQUAL, 32'h0000_1FC0, 32'h0000_7FFF, "STATUS after N+1 on lanes 2 and 3"));
+
+    // No lane shows next_frame: lanes 0 and 1 show M and lanes 2 and 3 show M+1. M is taken and lanes 2 and 3
+    // discard M+1. They come three words late in the next frame and rejoin in its rejoin window.
+    void'(ring_write(ring_time_next(), ADDRESS_STATUS, 32'h0000_00FF, "STATUS clear before rule 2, second form"));
+    time_ps = build_frame(time_ps, number, 5, 24, 0, skew, 8);
+    for (int lane = 0; lane < 4; lane++) put_word(lane, frame_edges[lane][$], frame_word(number + 500 + lane / 2));
+    for (int channel = 0; channel < 4; channel++) begin
+      state_flags(number + 500, channel, 0, channel >= 2, 0);
+      state_flags(number + 1, channel, 0, channel >= 2, 0);
+      state_flags(number + 2, channel, 0, 0, 0);
+    end
+    number++;
+    time_ps += 10 * US + 200 * NS;
+    time_ps = build_frame(time_ps, number, 5, 24, 0, '{0, 0, 3, 3}, 8);
+    number++;
+    time_ps += 10 * US + 200 * NS;
+    time_ps = plain_frames(time_ps, number, 1, 5, 24, 0);
+    void'(ring_read(time_ps - 1 * US, ADDRESS_STATUS, CHECK_EQUAL, 32'h0000_1FC0, 32'h0000_7FFF, "STATUS after M+1 on lanes 2 and 3"));
     end_ps = time_ps;
   endfunction
 
@@ -2292,7 +2353,8 @@ module merbabu_pcc_tb;
     int cycle;
     number = 1234;
 
-    // During the start-up hold every lane overflows, which sets no flag
+    // During the start-up hold every lane overflows. The drops set no STATUS flag, but the words dropped behind the
+    // start-up marker belong to the first frame, which is flagged on every lane.
     code_indices.delete();
     code_indices.push_back(17);
     code_indices.push_back(99);
@@ -2314,6 +2376,7 @@ module merbabu_pcc_tb;
     end
     next_shot = (next_shot + 1) % 64;
     number++;
+    for (int channel = 0; channel < 4; channel++) state_flags(number, channel, 1, channel == 3, 1, (channel == 3) ? 3'b110 : 3'b111);
     time_ps += 6 * US;
     void'(ring_read(time_ps - 1 * US, ADDRESS_STATUS, CHECK_STATUS, 0, 32'hFFFF_FFFF, "STATUS after start-up overflow"));
     time_ps = plain_frames(time_ps, number, 1, 5, 24, 0);
@@ -2329,6 +2392,74 @@ module merbabu_pcc_tb;
     void'(ring_write(ring_time_next(), ADDRESS_STATUS, 32'h0000_0002, "STATUS clear overrun 1"));
     void'(ring_read(ring_time_next(), ADDRESS_STATUS, CHECK_STATUS, 0, 32'hFFFF_FFFF, "STATUS after clear"));
     time_ps = plain_frames(time_ps, number, 2, 5, 24, 0);
+
+    // A restart on a lane that holds its marker with a full buffer through START. Lane 1 misses frame marker A and
+    // leaves at the timeout, and A's readout is held for about 25 us. Lane 1 holds B's marker out of the merge, and
+    // lanes 0, 2 and 3 are disabled, so the deskew restarts when the readout ends. C fills lane 1's buffer behind
+    // B's marker and its rest is dropped in RUN. D's first shot arrives during the sweep and is dropped in START.
+    // Lane 1 then joins on B, so the readout numbered D holds C's first words and lacks D's first shot, and must
+    // carry bit 48 on channel 1. The shots of C and D that may be cut are blind photons, and the join falls
+    // in an idle stretch of D.
+    begin
+      stall_t stall;
+      longint marker_ps;
+      longint start_ps;
+      longint restart_ps;
+      int code_index;
+      int echo;
+
+      skew = '{0, 1, 2, 0};
+      marker_ps = build_frame(time_ps, number, 5, 24, 0, skew, 6);
+      put_word(1, frame_edges[1][$], 16'h0000);
+      stall.frame = number - 1235;  // readouts count from frame 1235
+      stall.beat = 1000;
+      gap_check_off[stall.frame] = 1;
+      number++;
+
+      time_ps = build_frame(marker_ps + 10 * US + 200 * NS, number, 2, 5, 1, '{0, 0, 0, 0}, 4, 5);
+      number++;
+      void'(ring_write(time_ps + 1 * US, ADDRESS_CONTROL, 32'h0000_0402, "CONTROL lane 1 alone"));
+
+      // C, on lane 1 alone: one shot of real photons, then three of blind ones
+      cycle = lane_edge_at(1, time_ps + 10 * US + 200 * NS);
+      code_index = 99;
+      echo = 300;
+      for (int shot = 0; shot < 4; shot++) begin
+        put_word(1, cycle++, shot_word(next_shot, code_index));
+        next_shot = (next_shot + 1) % 64;
+        for (int index = 0; index < 27; index++) put_word(1, cycle++, (shot == 0) ? random_photon(code_values[code_index], echo) : blind_photon());
+      end
+      put_word(1, cycle, frame_word(number));
+      number++;
+
+      // D: a shot of blind photons in the sweep, an idle stretch for the join, then two shots
+      start_ps = lane_edge_ps(1, cycle) + 10 * US + 200 * NS;
+      cycle = lane_edge_at(1, start_ps);
+      put_word(1, cycle++, shot_word(next_shot, code_index));
+      next_shot = (next_shot + 1) % 64;
+      for (int index = 0; index < 15; index++) put_word(1, cycle++, blind_photon());
+      cycle = lane_edge_at(1, start_ps + 3200 * NS);
+      for (int shot = 0; shot < 2; shot++) begin
+        put_word(1, cycle++, shot_word(next_shot, code_index));
+        next_shot = (next_shot + 1) % 64;
+        for (int index = 0; index < 20; index++) put_word(1, cycle++, random_photon(code_values[code_index], echo));
+      end
+      put_word(1, cycle, frame_word(number));
+      for (int channel = 0; channel < 4; channel++) state_flags(number, channel, 1, channel != 1, 1, (channel == 1) ? 3'b111 : 3'b110);
+      number++;
+
+      // A's readout ends, and START begins, 1 us before D: A pops one MARKER_WAIT after its marker
+      restart_ps = start_ps - 1 * US;
+      stall.cycles = int'((restart_ps - marker_ps) / core_period_ps) - ((lane_depth - 6) * 128) / 30 - 1060;
+      stalls.push_back(stall);
+
+      // Lanes 0, 2 and 3 come back during D's readout and rejoin on E
+      time_ps = lane_edge_ps(1, cycle);
+      void'(ring_write(time_ps + 2 * US, ADDRESS_CONTROL, 32'h0000_040F, "CONTROL every lane"));
+      time_ps += 10 * US + 200 * NS;
+    end
+    time_ps = plain_frames(time_ps, number, 2, 5, 24, 0);
+    void'(ring_read(time_ps - 1 * US, ADDRESS_STATUS, CHECK_STATUS, 0, 32'hFFFF_FFFF, "STATUS after the restart on a full lane"));
     end_ps = time_ps;
   endfunction
 
@@ -2441,6 +2572,7 @@ module merbabu_pcc_tb;
       if (test_name == "ppm_skew" && frames_checked != ORDER_FRAMES)
         fail($sformatf("%0d frame(s) read out, ppm_skew sends %0d", frames_checked, ORDER_FRAMES));
       if (beat_index != 0) fail($sformatf("%0d beat(s) of an incomplete frame", beat_index));
+      foreach (stated_seen[number]) if (!stated_seen[number]) fail($sformatf("no readout numbered %0d", number));
       if (models.size() > 1) begin
         $display("NOTE [%s] model %0d of %0d matches", test_name, best, models.size());
         foreach (races[index]) begin
