@@ -91,7 +91,6 @@ module pcc_registers #(
             access_address <= 8'd0;
             access_data <= 32'd0;
             acknowledge <= 1'b0;
-            read_data <= 32'd0;
             code_request <= 1'b0;
         end else begin
             case (state)
@@ -108,7 +107,6 @@ module pcc_registers #(
                         code_request <= 1'b1;
                         state <= STATE_CODE_WAIT;
                     end else begin
-                        read_data <= register_value;
                         acknowledge <= 1'b1;
                         state <= STATE_DONE;
                     end
@@ -116,7 +114,6 @@ module pcc_registers #(
                 STATE_CODE_WAIT: begin
                     if (code_done) begin
                         code_request <= 1'b0;
-                        read_data <= code_read_data;
                         acknowledge <= 1'b1;
                         state <= STATE_DONE;
                     end
@@ -129,6 +126,17 @@ module pcc_registers #(
                 end
                 default: state <= STATE_IDLE;
             endcase
+        end
+    end
+
+    // Read data
+    // Not cleared by the core reset: the ring node can take it at the ring edge where that reset is asserted,
+    // and a clear in that window would mix the value that an acknowledged read carries.
+    always_ff @(posedge clk) begin
+        if ((state == STATE_ACCESS) & (access_address != ADDRESS_CODE_DATA)) begin
+            read_data <= register_value;
+        end else if ((state == STATE_CODE_WAIT) & code_done) begin
+            read_data <= code_read_data;
         end
     end
 

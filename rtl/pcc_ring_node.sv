@@ -45,6 +45,7 @@ module pcc_ring_node #(
     logic               access_point;
     logic               raise;
     logic               complete;
+    logic [2:0]         payload_position;
 
     logic [1:0]         slot_done;
     logic [1:0][31:0]   slot_data;
@@ -53,6 +54,7 @@ module pcc_ring_node #(
     logic               output_tag;
     logic               complete_now;
     logic               acknowledged;
+    logic               read_header_left;
     logic               insert_read;
     logic [31:0]        insert_data;
     logic [7:0]         out_byte;
@@ -194,21 +196,32 @@ module pcc_ring_node #(
 
     // Payload
     // Loaded only for an accepted packet, which needs request and acknowledge low, so it never moves while
-    // the core may sample it. A read loads no data bytes.
+    // the core may sample it. A read loads no data bytes. The byte to load is chosen a cycle ahead, in
+    // registers without reset, so a reset asserted at the edge that raises the request cannot split the load:
+    // a request that the core still catches carries the whole payload.
     always_ff @(posedge clk) begin
-        if (packet_open & line_valid[0]) begin
-            case (input_position)
-                3'd1: begin
-                    request_write <= packet_write;
-                    request_address <= line_data[0];
-                end
-                3'd2: request_data[7:0] <= line_data[0];
-                3'd3: request_data[15:8] <= line_data[0];
-                3'd4: request_data[23:16] <= line_data[0];
-                3'd5: request_data[31:24] <= line_data[0];
-                default: ;
-            endcase
+        if (ring_in_valid & accept) begin
+            payload_position <= 3'd1;
+        end else if (ring_in_valid & line_valid[0] & packet_open & packet_write
+                     & (input_position != 3'd0) & (input_position != 3'd5)) begin
+            payload_position <= input_position + 3'd1;
+        end else begin
+            payload_position <= 3'd0;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        case (payload_position)
+            3'd1: begin
+                request_write <= line_data[1][7];
+                request_address <= line_data[0];
+            end
+            3'd2: request_data[7:0] <= line_data[0];
+            3'd3: request_data[15:8] <= line_data[0];
+            3'd4: request_data[23:16] <= line_data[0];
+            3'd5: request_data[31:24] <= line_data[0];
+            default: ;
+        endcase
     end
 
     // Completion slots
@@ -237,6 +250,11 @@ module pcc_ring_node #(
     end
 
     // Output insertion
+    // A core reset can clear the acknowledged decision at any moment, so the header's bit 6 is the only
+    // register that samples it. A read's insertion follows that bit one cycle later, and the inserted value is
+    // chosen by the slot state, which the core reset does not clear (a completion in this cycle still has its
+    // slot clear). A header that arrives with bit 6 set keeps it anyway, so only its insertion samples the
+    // decision.
     assign header_out = line_valid[LAST-1] & (output_position == 3'd0);
     assign output_tag = line_tag[LAST-1];
     assign complete_now = complete & (packet_tag == output_tag);
@@ -244,17 +262,22 @@ module pcc_ring_node #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_header_left <= 1'b0;
             insert_read <= 1'b0;
-        end else if (header_out) begin
-            insert_read <= acknowledged & ~line_data[LAST-1][7];
-        end else if (~line_valid[LAST-1] | (output_position == 3'd5)) begin
-            insert_read <= 1'b0;
+        end else begin
+            read_header_left <= header_out & ~line_data[LAST-1][7] & (acknowledged | ~line_data[LAST-1][6]);
+
+            if (read_header_left & line_valid[LAST-1]) begin
+                insert_read <= line_data[LAST][6];
+            end else if (~line_valid[LAST-1] | (output_position == 3'd5)) begin
+                insert_read <= 1'b0;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (header_out) begin
-            insert_data <= complete_now ? read_data : slot_data[output_tag];
+            insert_data <= slot_done[output_tag] ? slot_data[output_tag] : read_data;
         end
     end
 
