@@ -39,10 +39,13 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk} {
     set outside($clock) [at_mean_arrival $clock]
 }
 
-# Lane inputs, 1.0 to 12.0 ns after the lane clock
+# Lane inputs, 1.0 to 12.0 ns after the rising edge of the lane clock at its pin
+# The PHY sends each lane's data with its recovered clock, so no tree outside the block balances the lane
+# tree's insertion delay: the delays count from the lane_clkN pin, and hold at these inputs is checked and
+# repaired against the full insertion delay of the lane tree.
 foreach lane {0 1 2 3} {
-    set_input_delay {*}$outside(lane_clk$lane) -max 12.0 [get_ports lane${lane}_data*]
-    set_input_delay {*}$outside(lane_clk$lane) -min 1.0 [get_ports lane${lane}_data*]
+    set_input_delay -clock lane_clk$lane -max 12.0 [get_ports lane${lane}_data*]
+    set_input_delay -clock lane_clk$lane -min 1.0 [get_ports lane${lane}_data*]
 }
 
 # AXI4-Stream
@@ -124,8 +127,9 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to $stages
 set_false_path -hold -from [get_clocks core_clk] -to $stages
 
 # Lane buffer read data
-# The core reads a storage entry only once the synchronized write pointer shows it written, so the word is
-# stable when sampled. The bound keeps the 16 data bits within the window of the Gray pointers.
+# The lane writes an entry and the Gray write pointer that covers it on the same lane edge. The core takes the
+# word no sooner than three core cycles after its first synchronizer stage sees the new pointer, and the word's
+# path is bounded like the pointer's, so the word is stable when sampled.
 foreach lane {0 1 2 3} {
     set storage [domain_pins lane_clk$lane *buffer_entry*/CLK -clock_pins]
     set_max_delay 5.0 -ignore_clock_latency -from $storage -to [get_clocks core_clk]

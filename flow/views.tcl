@@ -97,7 +97,8 @@ unset ::env(VIEW)
 # cases, the port budgets and the drive and load that the budgets assume) and what stays inside the
 # block (the crossing and asynchronous-port bounds, derates and the fanout limit). Port budgets lose
 # their reference pin, a register inside the block, since they count from the mean clock arrival,
-# which the chip's tree is balanced to. A command of any other kind stops the flow.
+# which the chip's tree is balanced to. The lane data budgets count from the clock pin and have no
+# reference pin. A command of any other kind stops the flow.
 proc split_sdc {mode} {
   set channel [open $::out/final_$mode.sdc]
   set text [string map [list "\\\n" " "] [read $channel]]
@@ -121,6 +122,8 @@ proc split_sdc {mode} {
       set_input_delay - set_output_delay {
         if {[regsub {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line {} budget]} {
           lappend chip [regsub -all {\s+} $budget " "]
+        } elseif {[regexp {lane\d_data} $line]} {
+          lappend chip [regsub -all {\s+} $line " "]
         } else {
           lappend inside $line
         }

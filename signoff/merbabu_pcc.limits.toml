@@ -42,6 +42,7 @@ uncertainty_ns = [0.05, 1.0]
 name = "lane*_data"
 modes = ["func"]
 input_ns = [1.0, 12.0]
+against = "pin"
 
 [[timing.port]]
 name = "m_axis_*"

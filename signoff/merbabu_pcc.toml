@@ -46,7 +46,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
 to = ["ring_reset_sync.sync_stage1", "ring_reset_sync.sync_stage2"]
-reason = "ring reset: asynchronous assertion, release through a two-flop reset synchronizer in the ring domain"
+reason = "ring reset: asynchronous assertion, release through a two-flop reset synchronizer in the ring domain; in the ring node the assertion clears the packet state and the request at once, and the payload registers, which have no reset, load only as payload_position, registered a cycle ahead without reset, selects, so a request that the core still catches at the assertion carries the whole packet"
 
 [[crossing]]
 scheme = "reset"
@@ -60,7 +60,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["core_reset_sync.sync_stage1", "core_reset_sync.sync_stage2", "lane_unit[*].lane_core_reset_sync.sync_stage1", "lane_unit[*].lane_core_reset_sync.sync_stage2", "ring_core_reset_sync.sync_stage1", "ring_core_reset_sync.sync_stage2"]
-reason = "core reset: asynchronous assertion, released through a two-flop reset synchronizer in the core domain and a copy in each lane and the ring domain"
+reason = "core reset: asynchronous assertion, released through a two-flop reset synchronizer in the core domain and a copy in each lane and the ring domain; the ring copy clears the ring node's marks, packet state, request and acknowledge synchronizer at once, the outgoing header's bit 6 is the only register that takes the acknowledged decision, the read's insertion follows that bit a cycle later, and the core keeps its read data through the reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,4 +78,4 @@ reason = "the ring node holds the access while its request is high; the register
 scheme = "qualified"
 from = ["lane_unit[*].receive.buffer_entry[*].entry_word"]
 to = ["lane_unit[*].read.head_word", "lane_unit[*].read.second_word"]
-reason = "lane buffer words are written a lane cycle before the Gray write pointer that covers them moves; the core reads an entry only once the synchronized write pointer has passed it"
+reason = "the core takes a lane buffer word no sooner than three core cycles after its first synchronizer stage sees the Gray write pointer that covers it, and both the word's path and the pointer's are bounded at 5.0 ns (functional constraints, Lane buffer read data)"
