@@ -193,9 +193,6 @@ picture-routed: $(BUILD_DIR)/final.odb
 # Clock tree and Gray bus reports, and the hand-off target
 -include flow/backend.mk
 
-# Release 1.1, the ECO on this database
--include eco/eco.mk
-
 # Checks on the placed design
 # check-placed holds the flow to legal macros, full constraint coverage and connected supplies;
 # check-targets holds it to the floorplan and scan targets of the specification.
@@ -257,38 +254,32 @@ check-fails: $(BUILD_DIR)/4_place.odb
 	@echo "check-fails: the checks failed on their bad inputs, as they must"
 
 # Sign-off
-# Release 1.0 and release 1.1, the ECO on 1.0's database (eco/eco.mk), are judged by their own
-# configurations, each with the project's checks on its own database. Release 1.0's sign-off runs in the
-# background, with half of THREADS, while the ECO is built. The scan shift simulation reads the final
-# database here, the placed one in CI. SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+# The sign-off command runs in the background with half of THREADS while the project's checks, reports and
+# simulations run on the final database (the scan shift simulation reads the placed one in CI).
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: gds
 	@mkdir -p $(LOGS)
 	status=0; \
 	( code=0; signoff run signoff/$(DESIGN).toml -j $(CI_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 \
 	  || code=$$?; echo $$code > $(LOGS)/signoff.status ) & signoff_job=$$!; \
-	$(MAKE) -k check reports four-state scan-shift SCAN_SHIFT_PLACED=$(BUILD_DIR)/final.odb || status=1; \
-	$(MAKE) eco || status=1; \
+	$(MAKE) -k check reports four-state scan-shift ring-resets ring-resets-selftest \
+	  SCAN_SHIFT_PLACED=$(BUILD_DIR)/final.odb || status=1; \
 	wait $$signoff_job || true; cat $(LOGS)/signoff.log; \
 	test "$$(cat $(LOGS)/signoff.status 2>/dev/null)" = 0 || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # Continuous integration: the README's test command
 # Every step runs and is counted. The steps on the placed design run only when placement passed.
 # The sign-off command's RTL groups (bench, coverage, mutants) read only the RTL and the bench, so they
 # run in the background beside the flow, with half of THREADS each; their log is printed when they end.
-CI_STEPS := pointer-test four-state four-state-selftest flow-place
+CI_STEPS := pointer-test four-state four-state-selftest ring-resets ring-resets-selftest flow-place
 CI_PLACED_STEPS := check-placed ci-early check-targets check-fails scan-shift scan-shift-selftest
 CI_SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 CI_FLOW_THREADS := $(shell echo $$(( $(THREADS) - $(CI_SIGNOFF_JOBS) > 0 ? $(THREADS) - $(CI_SIGNOFF_JOBS) : 1 )))
 
-# Mutants joined once the bench passed, coverage once the RTL was frozen. Release 1.1's bench runs on its
-# patched sources (eco/eco.mk) too. Its run lane_hang fails on a listed miss (signoff/pending), and a run
-# that fails on the RTL leaves coverage and mutants unjudged, so those two stay on release 1.0's bench.
-ci-signoff: eco-source
+# Mutants joined once the bench passed, coverage once the RTL was frozen
+ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(THREADS)
 
 ci-early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
@@ -320,6 +311,7 @@ ci test:
 -include tests/pointer/pointer.mk
 -include tests/four_state/four_state.mk
 -include tests/scan_shift/scan_shift.mk
+-include tests/ring_resets/ring_resets.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
