@@ -241,6 +241,54 @@ found. Each row gives the rule or the step that now covers it.
      - ``make ci`` (ci-signoff); ``signoff/pending`` rows coverage and mutants; runs measure-q,
        measure-merge-q and measure-merge-r
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.0's RTL with the mends below, laid out afresh by the flow from synthesis to GDS. The
+changes reach the lane read sides and the ring node as well as the merge, and the lane inputs needed hold
+repair against the clock pin, so a new run replaced an ECO. Release 1.1's stall timer and core reset buffer,
+an ECO on release 1.0's database, are not part of it (README, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane that held its start-up marker through START with a full buffer delivered words of an earlier
+       frame in the first frame after the restart, with bit 48 clear, because drops in START were not
+       recorded and the START join cleared the frame's overrun flags.
+     - high
+     - The lane's drop count runs through START and is cleared only by the clear handshake. Drops in START
+       are counted for the frame flags, and the START join loads the first frame's overrun flags from them
+       (specification, sections START and Flags). STATUS.overrun stays a RUN flag.
+     - bench run overflow
+   * - R2
+     - Under rule 2 the lanes with another frame number left without popping. Their marker could equal the
+       new next_frame, so they held it, ran the wait timer and removed the lanes in the merge.
+     - high
+     - The leaving lanes pop and discard their marker in the cycle of the choice (specification, section RUN).
+     - bench run marker_faults (both forms)
+   * - R3
+     - A core or ring reset asserted in the capture window of a ring edge could split a registered decision:
+       a read header with bit 6 but its filler bytes, or a runt write request with a mixed top byte.
+     - medium
+     - Bit 6 of the outgoing header is the only register that samples the acknowledge, and the insertion
+       follows it. The payload loads under a reset-free position register set a cycle ahead, and the core
+       keeps its read data through a core reset (specification, section Register handshake under reset).
+     - ``make ring-resets``; the sign-off command does not judge reset-domain crossings
+   * - R4
+     - The lane data inputs were timed from the lane tree's mean arrival, so hold at the pins was checked
+       about 1.5 ns optimistic, while the PHY sends data with its own clock.
+     - high
+     - The functional constraints time every lane data bit from its ``lane_clkN`` pin, and the flow repairs
+       hold there (interface specification, section Ports).
+     - sign-off timing, both corners
+
 Known weaknesses
 ================
 
@@ -338,3 +386,21 @@ showed the fix.
      - fixed in the ECO (a session per corner and mode; one delay cell kind on every bit of a pointer); one
        endpoint is left in run signoff-j-timing, the scan input of a pointer synchronizer bit, which the ECO
        took for the pointer's D input (-0.078 ns at the fast corner); open
+   * - A drop in the last two or three core cycles of START reaches the merge after the join. It then counts as
+       a drop in RUN and also sets STATUS.overrun.
+     - reading the release 1.2 mend of case R1
+     - open; the frame is flagged either way
+   * - At the START join every lane with a pending drop count gets bit 48 in the first frame, a lane that does
+       not join included, which then carries bits 48 and 49.
+     - bench run overflow on release 1.2
+     - open; a flag without a lost word, which the specification allows (section Flags)
+   * - The payload's position register has no reset. A ring reset in its capture window can load one payload
+       byte a ring cycle late. The core has then taken a runt request's payload already, because it samples
+       within three core cycles (22.5 ns) of the request, well inside the 40 ns ring cycle, so the margin rests
+       on that ratio of the clocks.
+     - reading the release 1.2 mend of case R3
+     - open; holds at the rated clocks
+   * - The lane model (``lane_messages.m``) still clears the drop count in START and flags no drop there, the
+       rule before case R1. It models rule 2 as the specification gives it.
+     - reading the models for release 1.2
+     - open; the model was not changed or run for release 1.2

@@ -129,9 +129,13 @@ All clocks are asynchronous to each other, and the block synchronizes every cros
 clock multiplexer at the root of its domain, and the tree behind it is built inside the block with a skew target
 of 0.6 ns for the core and 0.5 ns for the lanes and the ring, and an insertion delay of at most 2.7 ns.
 
-The port budgets in the interface specification are measured from the mean arrival of each clock at the block's
-registers, not from the clock pin. The chip must therefore balance its clock trees with the block's insertion
-delay counted in, so that the registers outside and inside the block see the same edge. For balancing we give
+The port budgets of the AXI4-Stream and ring ports are measured from the mean arrival of their clock at the
+block's registers, not from the clock pin. The chip must therefore balance the core and ring clock trees with the
+block's insertion delay counted in, so that the registers outside and inside the block see the same edge. The
+lane data inputs are the exception. The PHY sends each lane's data with its recovered clock, so their budget of
+1.0 to 12.0 ns counts from the ``lane_clkN`` pin, and the block's hold repair covers its own lane tree's insertion
+delay. The chip does not balance the lane clocks, but it must route each lane's clock and data from the PHY with
+equal delays, or count their difference into the PHY's clock-to-output. For balancing we give
 the early, mean and late arrival at the registers' clock pins from the block's clock pin. The table below holds
 the figures of the clock tree report on run clean-n's routed layout with each corner's SPEF (``make
 report-clock-tree``, run by clean-n's ``make signoff``), and the chip part of each mode's SDC repeats the mean at both
@@ -485,7 +489,8 @@ SDC parts
 Each mode's SDC is written as the block was closed and then split in two. The chip part holds what the chip
 keeps at its own level: the clocks with their uncertainty, the ``test_mode``, ``scan_en`` and unused clock
 cases, the drive and load, and every port budget with its ``-max`` and ``-min``. A budget in the block's own SDC
-names a register inside the block as reference pin, so that it counts from the clock's mean arrival. The chip
+names a register inside the block as reference pin, so that it counts from the clock's mean arrival, except the
+lane data budgets, which count from the clock pin. The chip
 part leaves the reference pin out and gives the mean arrival of each clock at both corners in its header
 instead. The block part holds what stays inside: the crossing bounds with their hold exceptions, the reset and
 scan ports' bounds and nominal delays, the derates and the fanout limit. ``make check-views`` holds both parts to
@@ -501,7 +506,9 @@ the lanes in the merge have nothing to send, the stall timer starts, and after `
 depth 41) the lanes in the merge leave and the block starts up again on the lanes that still send
 (specification, section Stall timer). STATUS.merge_recovered (bit 15) is then set, with the left_merge bits of
 the lanes that were removed. Firmware should treat the bit like left_merge: log it and clear it by writing 1. A
-pause of the receiver or a back-pressure stall of any length never sets it.
+pause of the receiver never sets it. A back-pressure stall sets it only when the stall has made the lanes in the
+merge drop a frame marker, and the frame that such a restart does not read out would have been flagged on every
+channel.
 
 Firmware written for release 1.0 must not keep the watch below unchanged. After a recovery that leaves one lane,
 FRAME stands still for three frame periods, because three frames are not read out: the frame in progress at the
@@ -512,7 +519,7 @@ in that case, and release 1.1 reads 0x00009120 after its recovery, with merge_re
 left_merge bit set). Bench run lane_hang runs the watch of release 1.0 against release 1.1 and fails on it. This
 is a known miss of release 1.1 (README, section Release 1.1).
 
-The rest of this section describes release 1.0. One sequence of lane faults stops the merge without any flag. A lane whose reset, or whose clear handshake, ends
+The rest of this section describes releases 1.0 and 1.2. One sequence of lane faults stops the merge without any flag. A lane whose reset, or whose clear handshake, ends
 just after the frame marker that the merge expects next has passed on that lane waits for a marker that it will
 never see again, so it discards every word. If the only lane left in the merge then stops delivering words before
 its own copy of that marker, no lane shows a marker and the wait timer never starts. The merge then waits for the

@@ -16,7 +16,9 @@ Ports
 =====
 
 Input delays are given after a rising edge of the named clock, and output delays before the next rising edge,
-in the form of the SDC constraints. The edge is the mean arrival of that clock at the block's registers.
+in the form of the SDC constraints. For the lane data inputs the edge is the rising edge of the lane's clock at
+its pin, because the PHY sends the data with that clock. For every other port it is the mean arrival of the clock
+at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,9 @@ number.
 
 Every lane carries the same sequence of markers. Shot numbers run on modulo 64 across frame markers, and frame
 numbers run on modulo 16384. A frame marker ends a frame and is followed by at least 10 us of idle words on every
-lane. The lanes may be skewed against each other by up to ``LANE_DEPTH`` - 8 words.
+lane. The lanes may be skewed against each other by up to ``LANE_DEPTH`` - 8 words. The skew is the delay of
+one lane's copy of a word behind another lane's copy at the pins, at most ``LANE_DEPTH`` - 8 word times of 32 ns,
+drift included.
 
 
 Histogram stream
@@ -206,7 +210,9 @@ A sum is the total of the channel's weights over the frame's updates of that lag
      - a word of this lane was dropped at a full buffer during the frame
    * - [49]
      - this lane was out of the merge at some time during the frame (a lane that joined on the frame's opening
-       marker before any word of the frame left the merge counts as in)
+       marker before any word of the frame left the merge counts as in, and a lane that leaves at the frame
+       marker that ends the frame counts as out). Its sums may then be partial and may hold words of the frame
+       before.
    * - [50]
      - first frame after a start-up, whose histogram may lack words that arrived before the start-up ended
    * - others
@@ -260,6 +266,7 @@ header is on ``ring_in_data``, so it leaves in cycle 16.
   the node need one idle ring cycle after a read and five after a write. ``CODE_DATA`` accesses need one cycle
   more.
 * A packet that is cut short by a cycle with ``ring_in_valid`` at 0 before its request point starts no access.
+  A read needs only its header and address byte.
 
 Accesses are made one at a time, in the order in which the node accepted their packets. A write is applied
 whole or not at all. Firmware can tell a made access from a refused one only by bit 6, so it
@@ -339,8 +346,8 @@ the access. The fields behave as follows.
   lane is enabled. STATUS.left_merge bit N is set when lane N leaves the merge for a marker mismatch, a wait
   timeout or a full buffer of another lane that waits for it at a marker, or does not join at the end of a
   start-up, or when the stall timer removes it. STATUS.merge_recovered is set when the stall timer expires and
-  the block restarts on the lanes that still send (specification, section Stall timer). Release 1.0 reads bit 15
-  as 0. Writing 1 clears a bit. A flag raised in the cycle of its clear stays set. in_merge, running (the merge
+  the block restarts on the lanes that still send (specification, section Stall timer). Releases 1.0 and 1.2
+  read bit 15 as 0. Writing 1 clears a bit. A flag raised in the cycle of its clear stays set. in_merge, running (the merge
   is in RUN), readout_busy and sweep_busy show the present state.
 * FRAME is updated in the cycle in which the frame's last beat can first appear on the pins, two cycles after it
   was written into the output FIFO. The count includes every frame read out since the core reset, modulo
@@ -401,13 +408,16 @@ Register ring and resets
 
 A core reset clears the core end of the register handshake at once, and the ring end through a copy of the reset
 released on ``ring_clk``. A packet for the node whose access has not completed when the core reset is asserted
-leaves without bit 6. A register write that the core had already taken is lost with the rest of the registers,
+leaves without bit 6. If the core reset is asserted as a read's header leaves, the header leaves either with bit
+6 and the register's value in its four data bytes, or without bit 6 and with its own data bytes. A register write that the core had already taken is lost with the rest of the registers,
 and a ``CODE_DATA`` write is either in the table whole or not at all. While either copy of the core reset is
-asserted, packets for the node pass unchanged and make no access.
+asserted, packets for the node pass unchanged and make no access. A packet makes an access only if the ring's copy
+of the core reset is released from cycle 1, when its header is decoded, to its request point.
 
 A ring reset clears the node's byte count, the valid bits of its delay line and its request, so the bytes inside
-the node are lost and ``ring_out_valid`` is 0. An access that the core had already taken completes in the core,
-and a write is applied whole. After the release the node makes no request until it has seen the core's
+the node are lost and ``ring_out_valid`` is 0. A request that the core still sees when the ring reset is asserted
+carries its whole packet and completes in the core, so a write is applied whole or not at all and a read is never
+taken as a write. After the release the node makes no request until it has seen the core's
 acknowledge low, so an access of an earlier packet can never complete a new one.
 
 The release of a ring reset can fall inside a packet, so the node counts bytes only from the first cycle with
@@ -467,13 +477,15 @@ accepts a transfer while the logic behind it is in reset.
        unchanged and make no access, and other packets pass as usual. The registers take their reset values.
      - The block starts up: the banks are cleared (263 core cycles), each lane discards words up to its first
        frame marker, and the lanes join on a common frame marker. That marker gives no readout, so the first
-       histogram follows the next frame marker and is marked as the first frame. Packets for the node are
+       histogram follows the next frame marker and is marked as the first frame. Each lane stores words again
+       from the eighth edge of its clock after the release, as after a lane reset. Packets for the node are
        accepted once the ring's copy of the reset has been released, two ring edges after the pin.
    * - ``lane_rst_nN``
      - Lane N's words are not stored, and the lane is out of the merge. The other lanes, the AXI4-Stream and the
        ring carry on.
-     - Lane N stores words again once its clear handshake has finished, about six lane cycles after the pin, and
-       joins at a frame marker.
+     - Lane N stores every word that the eighth lane edge after the release, or a later one, registers from the
+       pins, once its clear handshake has finished (specification, section Lane buffer clear). Words of earlier
+       edges are lost. The lane joins at a frame marker.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0, and bytes on ``ring_in_*`` are dropped. The core carries on.
      - Bytes pass again with the 16-cycle latency. Bytes in the first two ring cycles after the pin's release
@@ -483,10 +495,10 @@ accepts a transfer while the logic behind it is in reset.
 The scan ports and ``test_mode`` are not affected by any reset. In test mode every reset synchronizer passes its
 pin straight through, so the tester drives each domain's reset directly. A domain then leaves reset with its pin
 and acts on the first ``scan_clk`` edge after the release, two edges earlier than in functional mode. After a
-release of ``core_rst_n`` in test mode, for example, the start-up begins on that first edge, and STATUS.sweep_busy
+release of ``core_rst_n`` in test mode with ``scan_en`` at 0, for example, the start-up begins on that first edge, and STATUS.sweep_busy
 reads 1 up to the 264th ``scan_clk`` edge after the release and 0 from the 265th on.
 
-The merge's wait timeout counts ``scan_clk`` edges in test mode. Every lane then runs on the core's clock, so the
+The merge's wait timeout counts ``scan_clk`` edges in test mode with ``scan_en`` at 0. Every lane then runs on the core's clock, so the
 timeout holds to the edge. A lane whose marker is on its data pins (``LANE_DEPTH`` - 6) x 128 / 30 edges, rounded
 down (149 at depth 41), after the first lane's marker is on its own stays in the merge. A lane whose marker comes
 one edge later leaves and sets its STATUS.left_merge bit.

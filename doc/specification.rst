@@ -183,8 +183,9 @@ Each lane has an input register at its pins and a buffer of ``LANE_DEPTH`` 16-bi
 clock. The entries are clock-gated flops without reset. A word that is not idle is written on the lane edge
 after it was registered, and the Gray write pointer steps on the same edge. A word that arrives when the buffer
 is full, that is when (write - read) mod 2 ``LANE_DEPTH`` = ``LANE_DEPTH``, is dropped and raises
-``word_dropped`` for one lane cycle. The core turns a run of such pulses into one pulse, which sets the lane's
-sticky overrun flag and the overrun flag of the frame in progress, except in START and for a disabled lane.
+``word_dropped`` for one lane cycle. The core turns a run of such pulses into one pulse. For an enabled lane in RUN
+it sets the lane's sticky overrun flag and the overrun flag of the frame in progress. In RUN and in START it also
+counts the words queued ahead of it for the frame flags (section Flags).
 
 On the core side the write pointer passes a two-flop synchronizer and is decoded into a register. The core reads
 an entry through a multiplexer only when that pointer shows it written, and moves it into a two-entry queue
@@ -227,15 +228,17 @@ START
 
 On entry to START the clear sweep begins, the background counts are zeroed and the code returns to 0. The sweep
 clears words 0 to 255 of all eight banks, one word a cycle. Meanwhile every eligible lane pops and discards words
-up to its first frame marker and holds that marker at its head. Discarded words set no overrun flag, and neither
-do drops in the lane buffers during START.
+up to its first frame marker and holds that marker at its head. Discarded words set no overrun flag. A drop in a
+lane buffer during START sets no ``overrun`` flag in STATUS but is counted for the frame flags as in RUN
+(section Flags), since the words behind a held marker belong to the first frame.
 
 When the sweep is done and every eligible lane holds a frame marker of one number, those lanes pop it together
 and join the merge. Otherwise the wait timer starts at the first hold after the sweep is done. When it reaches
 ``MARKER_WAIT``, the lanes that hold the same number as the first lane to hold (the lowest lane number on a tie)
 pop their marker and join. The other eligible lanes stay out of the merge, have their ``left_merge`` flag set and
-join later by the rejoin rule. If the first lane to hold is reset or disabled before the timeout, the choice
-starts again from the next hold. With no eligible lane, START waits.
+join later by the rejoin rule. If the first lane to hold is reset or disabled before the timeout, the lowest lane
+that still holds becomes the first holder and the wait timer starts again from 0, or the lanes join at once if
+every eligible lane holds one number. With no eligible lane, START waits.
 
 The frame marker that ends START produces no readout, does not update the weights and does not go down the
 pipeline. The merge sets next_frame to its number + 1 and last_frame to its number, forgets the last shot number,
@@ -268,8 +271,9 @@ every frame starts with a shot marker.
    frame marker next_frame leaves the merge but keeps the marker, so it can rejoin with it. A lane that shows any
    other frame number leaves and discards. The merge now knows the last shot number.
 2. If every lane in the merge shows a frame marker, the lanes that show next_frame pop it. If none shows it, the
-   number of the lowest-numbered lane is taken. Lanes with another number leave and discard. The merge sets
-   next_frame to the number + 1 and last_frame to the number, and opens the rejoin window (rejoin_open). The
+   number of the lowest-numbered lane is taken. Lanes with another number pop and discard their marker in the
+   same cycle and leave, so they never hold it as the new next_frame. The merge sets next_frame to
+   the number + 1 and last_frame to the number, and opens the rejoin window (rejoin_open). The
    frame marker goes down the pipeline and starts the readout, and the merge pops nothing more from lanes in the
    merge until the readout has finished.
 3. When the wait timer reaches ``MARKER_WAIT``, the lanes in the merge that do not show a marker leave, and the
@@ -354,11 +358,13 @@ Stall timer
 The wait timer runs only while some lane waits at a marker. One sequence of lane faults leaves no lane doing so:
 a lane whose reset or clear handshake ends just after the expected frame marker has passed on that lane waits for
 a marker that it will never see again and discards every word, and the only lane left in the merge then stops
-before its own copy of that marker. Release 1.0 waited for good in that case. Release 1.1 adds a stall timer
+before its own copy of that marker. Releases 1.0 and 1.2 wait for good in that case, and firmware recovers
+(integration notes, section Recovering a stopped merge). Release 1.1 adds a stall timer
 that ends it.
 
-Silence alone never starts the stall timer, since a receiver may pause for any time between frames or scans and
-the readout may hold the merge for any time under back-pressure. The timer starts only on evidence that the
+Silence never starts the stall timer, since a receiver may pause for any time between frames or scans. A
+readout stall starts it only when the stall has made the lanes in the merge drop a frame marker, and the frame
+that such a restart does not read out would have been flagged on every channel. The timer starts only on evidence that the
 stream goes on without the merge: an eligible lane out of the merge discards a frame marker ahead of next_frame
 (its number less next_frame, modulo 2\ :sup:`14`, is 1 to 8191) while no lane in the merge has a word at its head.
 A marker behind next_frame is no such evidence, because a lane that dropped words under back-pressure and left
@@ -379,7 +385,7 @@ and margins.
 A healthy lane out of the merge within the tolerated skew holds next_frame before it could show a later marker,
 so only a lane that missed next_frame (reset, disabled or dropping while it passed) gives the evidence. A lane
 in the merge within the tolerated skew then shows the discarded marker, or a word ahead of it, before the timer
-expires, so the stall timer never removes a lane that still sends. A corrupted frame number ahead of next_frame
+expires, unless a readout stall has made it drop that marker. A corrupted frame number ahead of next_frame
 on a lane out of the merge, during a pause of the lanes in the merge longer than ``STALL_WAIT``, restarts the
 block as a corrupted held marker can (section Rejoin and restart).
 
@@ -403,8 +409,8 @@ how many words it holds at that moment. Those words all came before the dropped 
 that arrives with the drop is where the dropped word would have been written. The count goes down with every
 word popped from the lane, and every frame that starts on a frame marker popped while it is not zero gets the
 overrun flag as well. A frame can therefore be flagged although it lost nothing, but a frame that lost a word is
-always flagged. The count is cleared by the lane's clear handshake and during START, and it is exact whenever the
-lane pops a frame marker.
+always flagged. The count is cleared only by the lane's clear handshake, so it runs through START, and it is exact
+whenever the lane pops a frame marker. The marker that ends START therefore flags the first frame in the same way.
 
 For example, at a depth of 32 the readout of frame N may stall past the gap and past a frame N+1 of 19 words.
 When words start to drop, the 34 words that a lane holds are frame N+1, its marker and 14 words of frame N+2.
@@ -424,8 +430,8 @@ uses a cycle in which no shot marker is in M1. A shot marker has priority, so a 
 shot marker's read is applied in the next free cycle, and that marker reads the old word. A shot marker whose
 read comes after the write's cycle reads the new word.
 
-Each channel has a background count (20 bits, saturating) of its photons since the frame started. Every popped
-photon counts, whatever its lags. At a frame marker that starts a readout, each channel's weight register
+Each channel has a background count (20 bits, saturating) of its photons since the frame started. Every photon
+that leaves the merge counts, whatever its lags. Words that a lane discards do not. At a frame marker that starts a readout, each channel's weight register
 becomes table[min(63, count >> bg_shift)] and the count is zeroed. The index is captured when the marker is in E0
 and the table is read in the following cycle, so the new weights are in place two cycles after the marker,
 long before the merge releases the next frame's photons. The new weight applies to the channel's photons of the
@@ -675,6 +681,20 @@ Neither pointer has an asynchronous reset. Both are cleared on their own clock w
 reset never makes a Gray code change in several bits toward a live synchronizer. Power-up works the same way,
 with every reset asserted and the lane clocks running.
 
+We count lane edges from the release of ``lane_rst_nN`` at the pin. The lane's reset synchronizer releases the
+lane on edge 2. The core raised the acknowledge within three core cycles of the reset's assertion, so the lane's
+acknowledge synchronizer shows it on edge 4, the write pointer is cleared on edge 5 and the request falls on edge
+6 (on edge 5 if the pointer was already 0). The core drops the acknowledge on its third edge after the request's
+fall reaches its synchronizer, at most 22.5 ns after that arrival for any phase of the core clock. The request
+and acknowledge crossings of one lane take at most 2.6 ns together in the layout at the slow corner (lane 0 in
+run r12-a, clock-to-output included), and the core tree's skew adds at most 0.5 ns. The acknowledge is then 0
+at the lane's synchronizer about 26 ns after edge 6, before edge 7 even at +300 ppm, and the synchronizer shows
+0 from edge 8. A word that edge 8 or a
+later edge registers from the pins is therefore written on the next edge, and a word registered on edge 7 or
+earlier is lost. After a release of ``core_rst_n`` the lane's copy of the core reset releases the lane on edge 2
+in the same way. The core then sees the request at 1 within five core cycles of its own release, long before edge
+6, so the first stored word is again the one registered on edge 8.
+
 Register handshake under reset
 ------------------------------
 
@@ -685,8 +705,13 @@ read data and raises the acknowledge. The acknowledge falls when the synchronize
 
 A core reset resets the core end at once and the ring end (request and acknowledge synchronizer) through the
 ring's copy of the core reset. Neither end can then wait for the other, and packets for this node pass without
-the acknowledge bit until the ring copy is released. A ring reset clears the request but not the acknowledge
-synchronizer. The core sees the request fall, finishes an access that it has already captured and drops the
+the acknowledge bit until the ring copy is released. The core keeps its read data through the reset, and the
+outgoing header's bit 6 is the only ring register that samples the acknowledge, so a read whose header leaves as
+the reset is asserted carries either bit 6 and the register's value or neither. The insertion of the data bytes
+follows the header's bit 6 a cycle later. A ring reset clears the request but not the acknowledge
+synchronizer. The payload registers load from the delay line as a position register without reset selects, set
+a cycle ahead, so a request that the core still catches as the ring reset is asserted carries the whole packet.
+The core sees the request fall, finishes an access that it has already captured and drops the
 acknowledge. A write is therefore applied whole or not at all. After the release the node starts no request until
 it has seen the acknowledge low, so a stale acknowledge can never complete a new access.
 
@@ -730,7 +755,7 @@ Crossings
      - two-flop synchronizer
    * - register read data (32 bits)
      - core to ring
-     - held while the acknowledge is 1
+     - held while the acknowledge is 1, and kept through a core reset
    * - ``core_rst_n``
      - into each lane and the ring
      - reset synchronizer in the receiving domain
@@ -868,8 +893,11 @@ Sizes and margins
        bench run workload must show at least 125.0 words per microsecond.
    * - readout
      - 1,028 beats at one a cycle take 7.71 us. With the two extra cycles per channel and the pipeline, the last
-       beat leaves 1,045 cycles (7.84 us) after the frame marker leaves the merge. Adding the longest wait at
-       the frame marker (``MARKER_WAIT``, 1.12 us at depth 41) gives 8.96 us, inside the 10 us frame gap.
+       beat leaves 1,045 cycles (7.84 us) after the frame marker leaves the merge. The first lane's copy of the
+       frame marker reaches the head of its buffer within 0.15 us of being on the pins (two lane edges, the
+       write pointer's synchronizer and the head queue), and the merge pops it at most ``MARKER_WAIT`` (1.12 us
+       at depth 41) later. With ``m_axis_tready`` held at 1, the last beat therefore leaves at most 9.11 us
+       after the first lane's copy of the frame marker is on the pins, inside the 10 us frame gap.
    * - wait timeout
      - ((41 - 6) x 128) / 30 = 149 cycles = 1,118 ns, against 33 words x 32 ns = 1,056 ns of tolerated skew and
        43 words x 32 ns = 1,376 ns until a buffer and head queue that start empty fill (at depth 32: 110 cycles,
