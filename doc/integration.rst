@@ -8,16 +8,17 @@ them over a 64-bit AXI4-Stream port on ``core_clk``. Firmware reaches it over th
 and registers are given in the interface specification, and the block's own floorplan in the specification,
 section Floorplan and clocking.
 
-The block is signed off. The figures below are from run clean-n, ``make signoff`` in a clean checkout of
-commit 4a9c829 (release 1.0), which built the layout from synthesis to GDS and signed it off with SIGNOFF PASS;
-every check of the sign-off command and every project check passes.
+The block is release 1.2, and it is signed off. The figures below are from run so-r12-a, ``make signoff`` on
+the layout of run r12-a, which the flow built from synthesis to GDS from the sources of commit a0c07c7. It
+ended in SIGNOFF PASS, and every project check passed.
 
 
 Figures
 =======
 
 Timing is sign-off's, on the flat layout with parasitics extracted afresh, one corner to a session, with the
-5% derates and the clock uncertainties of the constraints. Worst slack in ns, run clean-n:
+5% derates and the clock uncertainties of the constraints. Worst slack in ns, run so-r12-a (setup includes
+recovery):
 
 .. list-table::
    :header-rows: 1
@@ -30,45 +31,47 @@ Timing is sign-off's, on the flat layout with parasitics extracted afresh, one c
      - Removal
    * - functional
      - slow (1.08 V, 125 C, maximum RC)
-     - 0.211
+     - 0.280
      - 0.187
-     - 0.349
-     - 0.733
+     - 0.420
+     - 0.800
    * - functional
      - typical (1.20 V, 25 C)
-     - 2.111
-     - 0.119
-     - 0.202
-     - 0.432
+     - 2.166
+     - 0.146
+     - 0.247
+     - 0.461
    * - functional
      - fast (1.32 V, -40 C, minimum RC)
-     - 3.009
-     - 0.068
-     - 0.119
-     - 0.271
+     - 3.050
+     - 0.079
+     - 0.142
+     - 0.288
    * - shift
      - slow
-     - 31.20
-     - 0.187
-     - 0.319
-     - 0.296
+     - 31.16
+     - 0.238
+     - 0.391
+     - 0.352
    * - shift
      - typical
-     - 34.44
-     - 0.119
-     - 0.197
-     - 0.168
+     - 34.41
+     - 0.149
+     - 0.238
+     - 0.232
    * - shift
      - fast
-     - 36.26
-     - 0.068
-     - 0.123
+     - 36.25
      - 0.089
+     - 0.147
+     - 0.142
 
-Setup TNS is 0 in every mode and corner, and recovery passes with at least 1.6 ns. The worst setup path at the
-slow corner is a lane 1 buffer entry into the lane's read head register (the lane buffer's read crossing). The
-worst hold, 0.068 ns at the fast corner in both modes, is a scan input between two neighbouring accumulator
-registers of bank 0; the worst output hold is the AXI4-Stream data from the output skid buffer.
+Setup TNS is 0 in every mode and corner, and functional recovery passes with at least 1.25 ns. The worst setup
+path at the slow corner is a lane 2 buffer entry into the lane's read head register (the lane buffer's read
+crossing). The worst functional hold at the slow corner is a lane data input at its pin (``lane0_data[10]``,
+0.187 ns, counted from the ``lane_clk0`` pin), and at the fast corner an accumulator's write data into its SRAM
+(0.079 ns). The worst shift hold, 0.089 ns at the fast corner, is a read pointer bit into lane 2's synchronizer.
+The worst output hold is ``m_axis_tuser[0]`` from the output skid buffer.
 
 .. list-table::
    :header-rows: 1
@@ -78,25 +81,25 @@ registers of bank 0; the worst output hold is the AXI4-Stream data from the outp
      - Value
      - Run
    * - power
-     - 75.4 mW at the typical corner (clock trees 27.5 mW, SRAMs 23.9 mW), with the activity of the bench's
+     - 73.3 mW at the typical corner (clock trees 25.4 mW, SRAMs 23.9 mW), with the activity of the bench's
        workload run on the final netlist (four lanes, a long frame without idle words, 125.7 us)
-     - clean-n
+     - so-r12-a
    * - static IR drop
-     - VDD 0.137% (1.64 mV) and VSS 0.130% (1.56 mV) of the supply, fed over the block's TopMetal2 pins
+     - VDD 0.159% (1.91 mV) and VSS 0.123% (1.47 mV) of the supply, fed over the block's TopMetal2 pins
        (limit 3% per rail)
-     - clean-n
+     - so-r12-a
    * - outline
      - 2070 x 1656 um (3.428 mm\ :sup:`2`), keep-out 552 x 552 um
-     - clean-n
+     - so-r12-a
    * - standard cell area
-     - 910,058 um\ :sup:`2` without fill, and 819,622 um\ :sup:`2` of SRAM macros
-     - clean-n
+     - 898,511 um\ :sup:`2` without fill, and 819,622 um\ :sup:`2` of SRAM macros
+     - so-r12-a
    * - utilization, project's definition (cells and macros over the core less the keep-out)
-     - 51.7% at placement, 55.8% after routing (1,729,679 over 3,101,157 um\ :sup:`2`)
-     - clean-n (``make check-targets`` and sign-off's areas)
+     - 51.7% at placement, 55.4% after routing (1,718,133 over 3,101,157 um\ :sup:`2`)
+     - so-r12-a (``make check-targets`` and sign-off's areas)
    * - utilization, sign-off's definition (cells and macros over the whole core)
-     - 50.8%
-     - clean-n
+     - 50.5%
+     - so-r12-a
 
 The clock trees, the timing repair and the hold ECO add cells between placement and the routed layout, which
 is why the two figures of the project's definition differ.
@@ -137,8 +140,8 @@ lane data inputs are the exception. The PHY sends each lane's data with its reco
 delay. The chip does not balance the lane clocks, but it must route each lane's clock and data from the PHY with
 equal delays, or count their difference into the PHY's clock-to-output. For balancing we give
 the early, mean and late arrival at the registers' clock pins from the block's clock pin. The table below holds
-the figures of the clock tree report on run clean-n's routed layout with each corner's SPEF (``make
-report-clock-tree``, run by clean-n's ``make signoff``), and the chip part of each mode's SDC repeats the mean at both
+the figures of the clock tree report on run r12-a's routed layout (release 1.2) with each corner's SPEF
+(``make report-clock-tree``, run by ``make signoff`` in run so-r12-a), and the chip part of each mode's SDC repeats the mean at both
 corners. The clock tree summary, which ``make doc-reports`` generates, also walks the core clock's latest and
 earliest sink at the slow corner from the pin, stage by stage with each cell's place, and counts by unit the
 core sinks within 0.1 ns of the latest, which shows where the core tree's insertion and skew come from.
@@ -155,68 +158,70 @@ core sinks within 0.1 ns of the latest, which shows where the core tree's insert
      - Fast, late
      - Skew, slow
    * - ``core_clk``
-     - 1.714
-     - 2.006
-     - 2.433
-     - 0.729
-     - 0.883
-     - 1.068
-     - 0.470
+     - 1.676
+     - 1.955
+     - 2.260
+     - 0.723
+     - 0.850
+     - 1.008
+     - 0.354
    * - ``lane_clk0``
-     - 1.300
-     - 1.466
-     - 1.633
-     - 0.542
-     - 0.620
-     - 0.686
-     - 0.141
+     - 1.396
+     - 1.540
+     - 1.704
+     - 0.581
+     - 0.656
+     - 0.740
+     - 0.121
    * - ``lane_clk1``
      - 1.326
-     - 1.465
-     - 1.683
+     - 1.459
+     - 1.666
      - 0.562
-     - 0.623
-     - 0.711
-     - 0.153
+     - 0.618
+     - 0.705
+     - 0.149
    * - ``lane_clk2``
-     - 1.357
-     - 1.499
-     - 1.665
-     - 0.586
-     - 0.646
-     - 0.721
-     - 0.110
+     - 1.326
+     - 1.458
+     - 1.647
+     - 0.562
+     - 0.619
+     - 0.699
+     - 0.126
    * - ``lane_clk3``
-     - 1.348
-     - 1.476
-     - 1.623
-     - 0.570
-     - 0.626
-     - 0.689
-     - 0.076
+     - 1.355
+     - 1.486
+     - 1.660
+     - 0.573
+     - 0.630
+     - 0.710
+     - 0.107
    * - ``ring_clk``
-     - 1.017
-     - 1.158
-     - 1.301
-     - 0.421
-     - 0.506
-     - 0.591
-     - 0.119
+     - 0.938
+     - 1.146
+     - 1.297
+     - 0.408
+     - 0.499
+     - 0.585
+     - 0.220
 
-The SRAM clock pins of the core arrive between 2.10 and 2.34 ns at the slow corner and between 0.94 and 1.06 ns
+The SRAM clock pins of the core arrive between 2.08 and 2.22 ns at the slow corner and between 0.92 and 1.00 ns
 at the fast corner. Every tree meets its skew and insertion limits at both corners, and every clock pin meets the
-150 ps slew limit (worst 146.81 ps at the typical corner, sign-off run clean-n).
+150 ps slew limit (worst 109.52 ps at the typical corner, sign-off run so-r12-a).
 
 For example, if the chip's tree brings ``core_clk`` to the block's pin at 1.0 ns and the block's mean core
-arrival is 2.4 ns at that corner, the block's core registers switch at about 3.4 ns, and the chip's registers
-that talk to the AXI4-Stream port should be clocked at 3.4 ns too.
+arrival is 2.0 ns at that corner, the block's core registers switch at about 3.0 ns, and the chip's registers
+that talk to the AXI4-Stream port should be clocked at 3.0 ns too. The lane clocks need no such balance, since
+their data budgets count from the pin.
 
 The input ports are constrained with an ``sg13g2_buf_4`` driver and the outputs with a 10 fF load. The flow
 puts an ``sg13g2_buf_4`` at the pin of every port that switches, but the timing repair and the hold ECO can
 replace it with a fanout buffer or a delay cell. The capacitance of each input pin in the Liberty views holds the
-net inside the block and is the load that the chip's driver sees. In run handoff-n (release 1.0's layout) every
-input is at most 22 fF except ``core_rst_n`` at 0.26 pF (slow view; 0.21 pF fast), whose pin drives a long net to two fanout buffers with no buffer at the
-pin, so the chip must drive it with a cell that meets its own slew limit into that load.
+net inside the block and is the load that the chip's driver sees. In run handoff-r12 (release 1.2's layout)
+every input is at most 23 fF except ``core_rst_n`` at 0.20 pF (slow view; 0.16 pF fast) and the static
+``test_mode`` at 0.20 pF (0.16 pF fast). Each of these pins drives a long net with no buffer at the pin, so the
+chip must drive it with a cell that meets its own slew limit into that load.
 
 
 Resets
@@ -466,7 +471,7 @@ dev-rehearsal, on an earlier layout, the latest core arrival at the slow corner 
 
 ``make report-port-timing`` times a few ports of each interface once through the views and once on the flat
 design with the same SPEF, and fails if setup, hold or the latest clock-to-output differ by more than 10 ps. In
-run handoff-n, on release 1.0's layout, all 56 compared figures agree to within 1 ps in both modes and at both
+run handoff-r12, on release 1.2's layout, every compared figure agrees to within 1 ps in both modes and at both
 corners.
 
 What the views leave out:
@@ -477,7 +482,7 @@ What the views leave out:
 - Earliest clock-to-output. An arc has one delay table per corner, and ``write_timing_model`` fills it from the
   latest path. The earliest output change at the flat design comes sooner, so a hold check at the chip against
   an output of the block is optimistic by the difference, which the port timing reports show for every
-  interface (9 to 85 ps at the 16 outputs compared in run handoff-n). The chip should keep at least that much hold margin on paths
+  interface (24 to 72 ps at the 16 outputs compared in run handoff-r12). The chip should keep at least that much hold margin on paths
   from the block's outputs, or time them flat with the netlist and SPEF.
 - Paths inside the block, the crossings and their bounds, and the asynchronous ports' bounds. These are closed
   inside the block with the block part of the SDC.

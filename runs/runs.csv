@@ -64,3 +64,8 @@ measure-merge-q,58d9fa5,41,make eco-measure-merge ECO_MEASURE_JOBS=4: mutants dr
 measure-merge-r,d258680 (sources patched outside the build folder),41,the merge measure with lane_hang's test-mode part on lanes 2 and 3 (no sign-off),,,,,,,,,24 of 30 and 15 of 20; survivor 8 caught by lane_hang; 12 minutes
 release-eco-q,58d9fa5 (eco-q's databases),41,signoff --release -j 10 on the ECO configuration,0.199 (func slow),0.000,0.068 (func fast),,0,,,,SIGNOFF FAIL: 27 passed; bench gatesim coverage mutants fail on lane_hang's listed miss; frozen 7/7 equiv 6/6 slack 42/42 record 16/16 with clean-p's figures; 134 minutes
 bench-eco-r,d258680,41,signoff --only lock design bench -j 8 on the ECO configuration,,,,,,,,,lock and design pass; bench OPEN 20 of 21: lane_hang fails only on release 1.0 firmware watch (listed miss); 13 minutes
+r12-trial,647acb8 (release 1.0 RTL) with the lane inputs timed at the pin,41,cts; stopped in detailed routing,,,+0.29 (lane0_data[0] slow at cts),,,,,,trial of the pin-referenced lane budgets: hold repair met every lane input at the clock tree stage (fast +0.62); stopped once the mended RTL was ready
+so-rtl-a,a0c07c7 (working tree of the same content),41,signoff --only lock design bench coverage mutants -j 4,,,,,,,,,bench 21 of 21; lines 99.45% branches 98.06%; mutants 29 of 30 and 18 of 20 (survivors 12 92 99); 23 minutes beside the layout run
+r12-a,a0c07c7 (working tree of the same content),41,gds (make gds THREADS=8 from synthesis),,,,0,0 router,898511,51.7 (placement),,release 1.2 layout in 63 minutes; routing hold ECO 32 delay cells; setup ECO none
+so-r12-a,a0c07c7 (r12-a layout),41,signoff (make signoff SIGNOFF_FLAGS=--record; 8 threads),0.280 (func slow),0.000,0.079 (func fast),0,0 (KLayout deck with extra rules),898511,55.4 (routed areas); 51.7 placement,50.46,SIGNOFF PASS merbabu_pcc: 29 passed; lane0_data[10] hold +0.187 at slow from the pin; ring-resets four-state scan-shift check-targets and reports pass; 82 minutes
+handoff-r12,a0c07c7 (r12-a layout),41,make handoff RUN=handoff-r12 THREADS=8,,,,,,,,,views check 1098 of 1098 pass; clock tree and Gray-bus reports pass at both corners; port timing: 56 figures within 1 ps; earliest clock-to-output of the views 24 to 72 ps late; core_rst_n 0.20 pF and test_mode 0.20 pF slow
