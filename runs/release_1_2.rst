@@ -112,4 +112,16 @@ and 99 (the last is release 1.0's survivor 98 under a new number, ``last_frame``
 settled). The worst clock slew is 109.52 ps, against 146.81 ps in release 1.0; the cause was not traced.
 
 The same RTL groups ran earlier in run so-rtl-a (``--only lock,design,bench,coverage,mutants -j 4`` beside the
-layout run): the same figures. Not run for release 1.2: the Murphi models and ``signoff --release``.
+layout run): the same figures. Not run for release 1.2: the Murphi models.
+
+Release bars and a clean checkout (runs release-r12 and clean-r)
+----------------------------------------------------------------
+
+``signoff run signoff/merbabu_pcc.toml --release -j 4`` on run r12-a's build ended in ``SIGNOFF PASS
+merbabu_pcc: 30 passed``, with record 16 of 16 equal to the figures that so-r12-a wrote. As at release 1.0,
+the release leaves the kit's extra DRC rules out for a design of over 10,000 cells; so-r12-a ran them with 0
+violations.
+
+Run clean-r cloned commit d61dd1a into an empty folder, linked ``build/`` to an empty folder, and ran ``make
+signoff SIGNOFF_FLAGS=--record`` with an empty HOME. Its ``make gds`` took 71 minutes beside the release run,
+and its ``synth.v``, ``final.v`` and ``final.def`` are byte for byte those of run r12-a.

@@ -21,7 +21,7 @@ record`, in both modes at every corner, with every project check, report and sim
 |---|---|---|---|
 | 1.0 | 4a9c829 | the frozen RTL (LANE_DEPTH 41) from synthesis to GDS | run clean-n: SIGNOFF PASS, 29 passed; run release-n (`--release`): SIGNOFF PASS, 30 passed |
 | 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database; `eco/` runs at commit 647acb8 and is outside the build and CI | not signed off: run clean-p ended in SIGNOFF OPEN and run release-eco-q (`--release`) in SIGNOFF FAIL, on bench run lane_hang's listed miss (section Release 1.1) |
-| 1.2 | a0c07c7 (sources) | 1.0's RTL with the mends below, `make gds` at the default eight threads | run so-r12-a: SIGNOFF PASS, 29 passed |
+| 1.2 | a0c07c7 (sources) | 1.0's RTL with the mends below, `make gds` at the default eight threads | run so-r12-a: SIGNOFF PASS, 29 passed; run release-r12 (`--release`): SIGNOFF PASS, 30 passed; run clean-r rebuilt the same layout byte for byte from a clean checkout |
 
 The tag `v1.0` is not in the repository; releases are named by commit.
 
@@ -119,6 +119,10 @@ Open in release 1.2:
   on the block's outputs is optimistic by 24 to 72 ps (run handoff-r12 on release 1.2's layout); the integration notes give the margin to keep.
 - Four weaknesses found while reading release 1.2's mends are listed in the design review (section Known
   weaknesses), among them a drop in the last cycles of START that also sets STATUS.overrun.
+
+- CI now runs the sign-off command's lock, design, bench, coverage and mutants on release 1.2's RTL, beside
+  the flow through placement and the project's checks. Those five groups took 23 minutes at four jobs in run
+  so-rtl-a, beside a layout run; the whole of `make ci` has not been timed for release 1.2.
 
 `signoff/pending` is empty: run so-r12-a ended in SIGNOFF PASS.
 
