@@ -48,8 +48,8 @@ M4, which a stall timer ends (specification, section Stall timer), and the 0.26 
 the chip's driver, which a `sg13g2_buf_4` at the pin removes (design review, section Release 1.1). Its patch of
 the RTL, bench and reference model, its scripts and its two sign-off configurations (`eco/`,
 `signoff/merbabu_pcc_eco.toml`, `signoff/merbabu_pcc_eco_merge.toml`) stay in the tree, outside the build and
-CI. They run at commit 647acb8 (`make eco` and `make signoff` there, after `make gds THREADS=10`, since the
-configuration's `[frozen]` exceptions name cells of that run), where the RTL is release 1.0's. Release 1.2's
+CI. They run at commit 647acb8, where the RTL is release 1.0's, with `make signoff THREADS=10` there, since
+the configuration's `[frozen]` exceptions name cells of release 1.0 built at ten threads. Release 1.2's
 mends are not in its patch.
 
 Release 1.1 is not signed off. Run clean-p, a clean checkout of commit 09f1bac, ended in `SIGNOFF OPEN
