@@ -124,4 +124,7 @@ violations.
 
 Run clean-r cloned commit d61dd1a into an empty folder, linked ``build/`` to an empty folder, and ran ``make
 signoff SIGNOFF_FLAGS=--record`` with an empty HOME. Its ``make gds`` took 71 minutes beside the release run,
-and its ``synth.v``, ``final.v`` and ``final.def`` are byte for byte those of run r12-a.
+and its ``synth.v``, ``final.v`` and ``final.def`` are byte for byte those of run r12-a. Its sign-off ended in
+``SIGNOFF PASS merbabu_pcc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` (the
+clone has no locked copy beside it, so lock has nothing to compare), every project check passed, and the 14
+figures it wrote to runs/signoff.csv equal so-r12-a's.

@@ -21,7 +21,7 @@ record`, in both modes at every corner, with every project check, report and sim
 |---|---|---|---|
 | 1.0 | 4a9c829 | the frozen RTL (LANE_DEPTH 41) from synthesis to GDS | run clean-n: SIGNOFF PASS, 29 passed; run release-n (`--release`): SIGNOFF PASS, 30 passed |
 | 1.1 | not released | the stall timer and the core reset buffer, as an ECO on 1.0's routed database; `eco/` runs at commit 647acb8 and is outside the build and CI | not signed off: run clean-p ended in SIGNOFF OPEN and run release-eco-q (`--release`) in SIGNOFF FAIL, on bench run lane_hang's listed miss (section Release 1.1) |
-| 1.2 | a0c07c7 (sources) | 1.0's RTL with the mends below, `make gds` at the default eight threads | run so-r12-a: SIGNOFF PASS, 29 passed; run release-r12 (`--release`): SIGNOFF PASS, 30 passed; run clean-r rebuilt the same layout byte for byte from a clean checkout |
+| 1.2 | a0c07c7 (sources) | 1.0's RTL with the mends below, `make gds` at the default eight threads | run so-r12-a: SIGNOFF PASS, 29 passed; run release-r12 (`--release`): SIGNOFF PASS, 30 passed; run clean-r (`make signoff` from a clean checkout): the same layout byte for byte, SIGNOFF PASS, 28 passed (lock N/A), figures equal |
 
 The tag `v1.0` is not in the repository; releases are named by commit.
 
