@@ -478,13 +478,15 @@ accepts a transfer while the logic behind it is in reset.
      - The block starts up: the banks are cleared (263 core cycles), each lane discards words up to its first
        frame marker, and the lanes join on a common frame marker. That marker gives no readout, so the first
        histogram follows the next frame marker and is marked as the first frame. Each lane stores words again
-       from the eighth edge of its clock after the release, as after a lane reset. Packets for the node are
+       from the eighth edge of its clock after the release, as after a lane reset, and from the seventh where
+       its write pointer was already 0. Packets for the node are
        accepted once the ring's copy of the reset has been released, two ring edges after the pin.
    * - ``lane_rst_nN``
      - Lane N's words are not stored, and the lane is out of the merge. The other lanes, the AXI4-Stream and the
        ring carry on.
      - Lane N stores every word that the eighth lane edge after the release, or a later one, registers from the
-       pins, once its clear handshake has finished (specification, section Lane buffer clear). Words of earlier
+       pins, once its clear handshake has finished (specification, section Lane buffer clear). The seventh
+       edge's word is stored too when the lane's write pointer was already 0 at the clear. Words of earlier
        edges are lost. The lane joins at a frame marker.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0, and bytes on ``ring_in_*`` are dropped. The core carries on.

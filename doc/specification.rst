@@ -690,10 +690,13 @@ and acknowledge crossings of one lane take at most 2.6 ns together in the layout
 run r12-a, clock-to-output included), and the core tree's skew adds at most 0.5 ns. The acknowledge is then 0
 at the lane's synchronizer about 26 ns after edge 6, before edge 7 even at +300 ppm, and the synchronizer shows
 0 from edge 8. A word that edge 8 or a
-later edge registers from the pins is therefore written on the next edge, and a word registered on edge 7 or
-earlier is lost. After a release of ``core_rst_n`` the lane's copy of the core reset releases the lane on edge 2
-in the same way. The core then sees the request at 1 within five core cycles of its own release, long before edge
-6, so the first stored word is again the one registered on edge 8.
+later edge registers from the pins is therefore written on the next edge, and a word registered on edge 6 or
+earlier is lost. The word of edge 7 is stored only if the pointer was already 0 at the clear (no word stored
+since the previous clear, or a multiple of 2 × ``LANE_DEPTH``): the request then falls on edge 5, the acknowledge
+is 0 at the synchronizer before edge 6, and the synchronizer shows 0 from edge 7. After a release of
+``core_rst_n`` the lane's copy of the core reset releases the lane on edge 2 in the same way. The core then sees
+the request at 1 within five core cycles of its own release, long before edge 5, so the first stored word is again
+the one registered on edge 8, or on edge 7 if the pointer was already 0.
 
 Register handshake under reset
 ------------------------------
