@@ -276,6 +276,11 @@ CI_STEPS := pointer-test four-state four-state-selftest ring-resets ring-resets-
 CI_PLACED_STEPS := check-placed ci-early check-targets check-fails scan-shift scan-shift-selftest
 CI_SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 CI_FLOW_THREADS := $(shell echo $$(( $(THREADS) - $(CI_SIGNOFF_JOBS) > 0 ? $(THREADS) - $(CI_SIGNOFF_JOBS) : 1 )))
+# In make ci the RTL groups take the cores that the flow leaves, one spare, and never fewer than half of
+# THREADS: their verdicts do not depend on the job count, and they are the longest step.
+CI_CORES := $(shell nproc 2>/dev/null || echo $(THREADS))
+CI_BENCH_JOBS := $(shell echo $$(( $(CI_CORES) - $(CI_FLOW_THREADS) - 1 > $(CI_SIGNOFF_JOBS) ? \
+  $(CI_CORES) - $(CI_FLOW_THREADS) - 1 : $(CI_SIGNOFF_JOBS) )))
 
 # Mutants joined once the bench passed, coverage once the RTL was frozen
 ci-signoff:
@@ -289,8 +294,8 @@ ci test:
 	step() { echo "== $$1"; if $(MAKE) --no-print-directory $$1 THREADS=$(CI_FLOW_THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
 	mkdir -p $(LOGS); rm -f $(LOGS)/ci_signoff.log $(LOGS)/ci_signoff.status; \
-	echo "== ci-signoff in the background with $(CI_SIGNOFF_JOBS) jobs, log $(LOGS)/ci_signoff.log"; \
-	( status=0; $(MAKE) --no-print-directory ci-signoff THREADS=$(CI_SIGNOFF_JOBS) > $(LOGS)/ci_signoff.log 2>&1 \
+	echo "== ci-signoff in the background with $(CI_BENCH_JOBS) jobs, log $(LOGS)/ci_signoff.log"; \
+	( status=0; $(MAKE) --no-print-directory ci-signoff THREADS=$(CI_BENCH_JOBS) > $(LOGS)/ci_signoff.log 2>&1 \
 	  || status=$$?; echo $$status > $(LOGS)/ci_signoff.status ) & signoff_job=$$!; \
 	for name in $(CI_STEPS); do step $$name; done; \
 	case "$$failures" in \
