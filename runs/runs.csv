@@ -71,3 +71,4 @@ so-r12-a,a0c07c7 (r12-a layout),41,signoff (make signoff SIGNOFF_FLAGS=--record;
 handoff-r12,a0c07c7 (r12-a layout),41,make handoff RUN=handoff-r12 THREADS=8,,,,,,,,,views check 1098 of 1098 pass; clock tree and Gray-bus reports pass at both corners; port timing: 56 figures within 1 ps; earliest clock-to-output of the views 24 to 72 ps late; core_rst_n 0.20 pF and test_mode 0.20 pF slow
 release-r12,a0c07c7 (r12-a build; runs/signoff.csv as recorded by so-r12-a),41,signoff --release -j 4 on r12-a's build,0.280 (func slow),0.000,0.079 (func fast),0,0 (main rules; extra rules left out by the release for over 10000 cells),898511,,50.46,SIGNOFF PASS merbabu_pcc: 30 passed; record 16 of 16 equal to so-r12-a; 85 minutes beside run clean-r
 clean-r,d61dd1a,41,signoff (make signoff SIGNOFF_FLAGS=--record from a clean checkout; empty HOME; 8 threads; synthesis to GDS rebuilt),0.280 (func slow),0.000,0.079 (func fast),0,0 (KLayout deck with extra rules),898511,55.4 (routed areas); 51.7 placement,50.46,SIGNOFF PASS merbabu_pcc: 28 passed (lock N/A in the clone); synth.v final.v final.def byte-identical to r12-a; figures equal to so-r12-a; gds 71 minutes
+ci-s,a96a3bf,41,CI (.ci/run on a clean clone; empty HOME; default THREADS=8: 10 jobs for ci-signoff on 15 cores beside 4 threads for the flow),,,,,,,,,13 passed 0 failed in 795 s (13 min; ci-signoff bench 542 s, mutants 706 s, coverage 793 s) with nothing else running

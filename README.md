@@ -121,8 +121,9 @@ Open in release 1.2:
   weaknesses), among them a drop in the last cycles of START that also sets STATUS.overrun.
 
 - CI now runs the sign-off command's lock, design, bench, coverage and mutants on release 1.2's RTL, beside
-  the flow through placement and the project's checks. Those five groups took 23 minutes at four jobs in run
-  so-rtl-a, beside a layout run; the whole of `make ci` has not been timed for release 1.2.
+  the flow through placement and the project's checks. Run ci-s (`.ci/run` on a clean clone of commit a96a3bf,
+  empty HOME, 15 cores, nothing else running) passed 13 of 13 steps in 795 s, with the five groups at 10 jobs
+  beside the flow at 4 threads.
 
 `signoff/pending` is empty: run so-r12-a ended in SIGNOFF PASS.
 
@@ -130,7 +131,7 @@ Open in release 1.2:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff` (in the background, with half of THREADS), and beside them the pointer test, the four-state reset simulation, the ring node reset check, the flow through placement with its checks, the scan shift simulation, and `signoff --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff` (in the background, on the cores that the flow's half of THREADS leaves, less one), and beside them the pointer test, the four-state reset simulation, the ring node reset check, the flow through placement with its checks, the scan shift simulation, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/merbabu_pcc/` |
 | `make cts route final gds` | clock trees, routing with the hold ECO, fill, the netlist and SPEF, and the GDS |
 | `make handoff RUN=name` | the views (LEF, Liberty per mode and corner, SDC parts), their check, the clock tree, Gray-bus and port timing reports, in `build/merbabu_pcc/handoff/` with a manifest |
